@@ -134,12 +134,20 @@ set base    [expr {floor($base / $row_height) * $row_height}]
 if {$channel < $channel_min || $base < $base_min} {
     error [format "floorplan: a core of %.1f um leaves channels of %.1f um and a base of %.1f um" $core_height $channel $base]
 }
-set north_rest [expr {$spare - 3.0 * $channel - $base}]
-utl::report [format "Burst stack: channels %.2f um, base %.2f um, %.2f um above the stack" $channel $base $north_rest]
+
+# The two back-to-back pairs stand apart by whole rows, taken from the rest
+# above the stack, so that the channels and the base keep their sizes.
+set pair_gap   [expr {ceil($sram_gap / $row_height - 1e-6) * $row_height}]
+set north_rest [expr {$spare - 3.0 * $channel - $base - 2.0 * $pair_gap}]
+if {$north_rest < 0} {
+    error [format "floorplan: no room above the stack for two %.2f um gaps between SRAM pairs" $pair_gap]
+}
+utl::report [format "Burst stack: channels %.2f um, base %.2f um, pairs %.2f um apart, %.2f um above the stack" \
+    $channel $base $pair_gap $north_rest]
 
 set y [expr {$core_top - $north_rest}]
-foreach inst $stack orient {R0 MX R0 MX R0 MX} gap {0 channel 0 channel 0 channel} {
-    set y [expr {$y - ($gap eq "channel" ? $channel : 0) - $macro_height}]
+foreach inst $stack orient {R0 MX R0 MX R0 MX} space [list 0 $channel $pair_gap $channel $pair_gap $channel] {
+    set y [expr {$y - $space - $macro_height}]
     place_at $inst $core_left $y $orient
 }
 set stack_right [expr {$core_left + $macro_width}]
@@ -165,11 +173,11 @@ if {$north_rest > 0} {
 }
 
 # Each channel is a fence for the registers and buffers of its macro pair.
-set y [expr {$core_top - $north_rest - $macro_height}]
 set channel_boxes {}
-foreach name {A B C} {
-    lappend channel_boxes [list $name $core_left [expr {$y - $channel + $macro_halo}] $stack_right [expr {$y - $macro_halo}]]
-    set y [expr {$y - $channel - 2.0 * $macro_height}]
+foreach name {A B C} {upper lower} {0 1 2 3 4 5} {
+    set top    [expr {[[[lindex $stack $upper] getBBox] yMin] / double($micron)}]
+    set bottom [expr {[[[lindex $stack $lower] getBBox] yMax] / double($micron)}]
+    lappend channel_boxes [list $name $core_left [expr {$bottom + $macro_halo}] $stack_right [expr {$top - $macro_halo}]]
 }
 channel_create $channel_boxes
 foreach name {A B C} {

@@ -97,6 +97,13 @@ set macro_halo   10.0
 set channel_density 50.0
 set corner_pins  100.0
 
+# Back-to-back burst SRAMs face each other with their top edges, where the
+# kit layout draws NWell up to the boundary and Metal2 within 25 nm of it.
+# Abutted, the Metal2 breaks M2.b. Set apart, the NWells need 0.62 um on
+# one net (NW.b) and 1.8 um on different nets (NW.b1). The floorplan
+# rounds this up to whole rows.
+set sram_gap     1.8
+
 set pin_layer_horizontal Metal3
 set pin_layer_vertical   Metal2
 
@@ -131,15 +138,21 @@ set scan_chain_file   $build_dir/scan_chains.txt
 # ---------------------------------------------------------------------------
 # OpenROAD sessions
 # ---------------------------------------------------------------------------
-# Wire parasitics per layer, from the kit's calibration for OpenROAD
+# Wire parasitics per layer, from the kit's calibration for OpenROAD at
+# nominal RC. Sign-off extracts the slow corner at maximum and the fast
+# corner at minimum RC, about 11% either side of nominal, so the estimates
+# are scaled alike. Vias take the technology LEF's resistance per cut,
+# which sign-off also uses, not the calibration's tenth of it.
 set layer_rc [dict create \
     Metal1 {8.54576e-03 1e-10} \
     Metal2 {2.53519e-03 1.69121e-04} \
     Metal3 {1.54329e-03 1.82832e-04} \
     Metal4 {6.31424e-04 1.66454e-04} \
     Metal5 {6.84051e-04 8.57431e-05}]
+set via_resistance [dict create Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3]
 set signal_wire_rc {2.07259e-03 1.73072e-04}
 set clock_wire_rc  {2.48603e-03 1.44812e-04}
+set corner_rc_scale [dict create slow 1.11 typ 1.0 fast 0.89]
 
 proc read_kit {} {
     read_lef $::tech_lef
@@ -170,11 +183,20 @@ proc read_constraints {} {
     # Scan enable setup is judged in the shift mode at 40 ns. The flow
     # leaves scan_en free only so that hold repair sees the shift paths.
     set_false_path -setup -from [get_ports scan_en]
-    dict for {layer rc} $::layer_rc {
-        set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    foreach name [sta::scenes] {
+        set scale [dict get $::corner_rc_scale $name]
+        dict for {layer rc} $::layer_rc {
+            set_layer_rc -corner $name -layer $layer \
+                -resistance [expr {[lindex $rc 0] * $scale}] -capacitance [expr {[lindex $rc 1] * $scale}]
+        }
+        dict for {via resistance} $::via_resistance {
+            set_layer_rc -corner $name -via $via -resistance $resistance
+        }
+        set_wire_rc -corner $name -signal \
+            -resistance [expr {[lindex $::signal_wire_rc 0] * $scale}] -capacitance [expr {[lindex $::signal_wire_rc 1] * $scale}]
+        set_wire_rc -corner $name -clock \
+            -resistance [expr {[lindex $::clock_wire_rc 0] * $scale}] -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}]
     }
-    set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
-    set_wire_rc -clock  -resistance [lindex $::clock_wire_rc 0]  -capacitance [lindex $::clock_wire_rc 1]
 }
 
 # Stops on unclocked registers, unconstrained endpoints, missing port

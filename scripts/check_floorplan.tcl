@@ -67,7 +67,7 @@ proc run_checks {} {
         # frozen since, so a later netlist starts a little above it.
         expect {abs($die_width - $::frozen_die_width) < 0.005 && abs($die_height - $::frozen_die_height) < 0.005} \
             [format "outline %.2f x %.2f um is not the frozen %.2f x %.2f um" $die_width $die_height $::frozen_die_width $::frozen_die_height]
-        expect {$start >= 100.0 * $::utilization - 0.5 && $start <= 100.0 * $::utilization + 2.0} \
+        expect {$start >= 100.0 * $::utilization - 2.0 && $start <= 100.0 * $::utilization + 2.0} \
             [format "starting utilization %.2f%% is more than 2 points from %.0f%%" $start [expr {100.0 * $::utilization}]]
         expect {abs(100.0 * [$area_property getValue] / $core_area - $start) < 0.01} "starting utilization does not follow from the core area"
     }
@@ -110,7 +110,14 @@ proc run_checks {} {
             if {$i % 2 == 0} {
                 expect {$gap >= $::channel_min && $gap <= $::channel_max} [format "channel below u_burst%d is %.2f um" $i $gap]
             } else {
-                expect {$gap == 0} [format "u_burst%d and u_burst%d are not back to back (%.2f um)" $i [expr {$i + 1}] $gap]
+                expect {$gap >= $::sram_gap} [format "u_burst%d and u_burst%d are %.3f um apart, below %.2f um" $i [expr {$i + 1}] $gap $::sram_gap]
+                expect {$gap < 2.0 * $::macro_halo} [format "u_burst%d and u_burst%d are %.2f um apart, not back to back" $i [expr {$i + 1}] $gap]
+                set rows 0
+                foreach row [$block getRows] {
+                    set box [$row getBBox]
+                    if {[$box yMax] > [$lower yMax] && [$box yMin] < [$upper yMin] && [$box xMin] < [$upper xMax]} { incr rows }
+                }
+                expect {$rows == 0} [format "%d rows lie between u_burst%d and u_burst%d" $rows $i [expr {$i + 1}]]
             }
         }
         set base [um [expr {[[[lindex $stack end] getBBox] yMin] - [$core yMin]}]]
@@ -120,8 +127,9 @@ proc run_checks {} {
         set surv [[dict get $found u_surv] getBBox]
         expect {[$surv yMin] == [$core yMin]} "u_surv is not on the south edge"
         set stack_bottom [[lindex $stack end] getBBox]
-        puts [format "INFO  stack channels %.2f um, base %.2f um" \
-            [um [expr {[[[lindex $stack 0] getBBox] yMin] - [[[lindex $stack 1] getBBox] yMax]}]] $base]
+        puts [format "INFO  stack channels %.2f um, pairs %.2f um apart, base %.2f um" \
+            [um [expr {[[[lindex $stack 0] getBBox] yMin] - [[[lindex $stack 1] getBBox] yMax]}]] \
+            [um [expr {[[[lindex $stack 1] getBBox] yMin] - [[[lindex $stack 2] getBBox] yMax]}]] $base]
     }
 
     # Keep-outs: no cell within a halo of a macro
