@@ -248,6 +248,13 @@ proc channel_boxes {} {
 # the mean of its placed neighbours in the fence, and is held there while
 # the global placer treats the rest of the design. The fences go until
 # channel_restore puts them back.
+#
+# Port registers, which drive the SRAM inputs, go to the east mouth of the
+# channel instead, at the height of their SRAM's pins. The path into them
+# from the logic then ends at the mouth, and the rest of the way to the
+# pins is wire with several ns of setup to spare.
+set channel_port_span 150.0
+
 proc channel_hold {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -257,6 +264,7 @@ proc channel_hold {} {
         set group [$block findGroup channel_$name]
         set members [$group getInsts]
         set targets {}
+        set ports {}
         for {set round 0} {$round < 4} {incr round} {
             foreach inst $members {
                 if {[dict exists $targets $inst]} continue
@@ -274,6 +282,7 @@ proc channel_hold {} {
                         if {[[$cell getMaster] isBlock] && [channel_of_macro $cell] eq $name} {
                             lassign [$other getAvgXY] found x y
                             if {!$found} continue
+                            if {[$iterm isOutputSignal] && [$other isInputSignal] && [is_register [$inst getMaster]]} { dict set ports $inst 1 }
                         } elseif {$round > 0 && $small && [dict exists $targets $cell]} {
                             lassign [dict get $targets $cell] x y
                         } else {
@@ -285,6 +294,13 @@ proc channel_hold {} {
                     }
                 }
                 if {$count} { dict set targets $inst [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] }
+            }
+            if {$round == 0} {
+                dict for {inst target} $targets {
+                    if {[dict exists $ports $inst]} {
+                        dict set targets $inst [list [expr {($x_max - $::channel_port_span) * $dbu}] [lindex $target 1]]
+                    }
+                }
             }
         }
         dict set ::channel_members $name $members
@@ -306,6 +322,7 @@ proc channel_hold {} {
         set cursors [lmap row $rows {lindex $row 1}]
         set taken {}
         set order {}
+        set port_order {}
         foreach inst $members {
             if {[dict exists $targets $inst]} {
                 lassign [dict get $targets $inst] x y
@@ -313,7 +330,11 @@ proc channel_hold {} {
                 set x [expr {$x_max * $dbu}]
                 set y [expr {($y_min + $y_max) / 2.0 * $dbu}]
             }
-            lappend order [list $x $y $inst]
+            if {[dict exists $ports $inst]} {
+                lappend port_order [list $x $y $inst]
+            } else {
+                lappend order [list $x $y $inst]
+            }
         }
         foreach item [lsort -real -index 0 $order] {
             lassign $item x y inst
@@ -330,6 +351,34 @@ proc channel_hold {} {
             if {$best eq ""} { error "channels: channel $name has no room for [$inst getName]" }
             lassign $best cost r left row_y
             lset cursors $r [expr {$left + $width}]
+            $inst setLocation $left $row_y
+            $inst setPlacementStatus FIRM
+            $group removeInst $inst
+            dict lappend taken $r [list $left [expr {$left + $width}]]
+        }
+
+        # Port registers fill the free spans of the rows from the east end,
+        # nearest their SRAM's face first.
+        foreach item [lsort -real -index 1 $port_order] {
+            lassign $item x y inst
+            set width [[$inst getMaster] getWidth]
+            set best ""
+            for {set r 0} {$r < [llength $rows]} {incr r} {
+                lassign [lindex $rows $r] row_y row_left row_right
+                set right $row_right
+                set spans [expr {[dict exists $taken $r] ? [lsort -integer -decreasing -index 0 [dict get $taken $r]] : {}}]
+                foreach span [concat $spans [list [list $row_left $row_left]]] {
+                    lassign $span span_left span_right
+                    if {$right - $span_right >= $width} break
+                    set right [expr {min($right, $span_left)}]
+                }
+                set left [expr {$right - $width}]
+                if {$left < $row_left} continue
+                set cost [expr {abs($row_y - $y) + max(0, $x - $left)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $r $left $row_y] }
+            }
+            if {$best eq ""} { error "channels: channel $name has no room for [$inst getName]" }
+            lassign $best cost r left row_y
             $inst setLocation $left $row_y
             $inst setPlacementStatus FIRM
             $group removeInst $inst
@@ -356,7 +405,7 @@ proc channel_hold {} {
         set region [$group getRegion]
         odb::dbGroup_destroy $group
         odb::dbRegion_destroy $region
-        utl::report "Channel $name: [llength $members] cells held beside their SRAM pins"
+        utl::report "Channel $name: [llength $members] cells held, [dict size $ports] port registers at the mouth"
     }
     return $boxes
 }
@@ -437,4 +486,36 @@ proc channel_split_nets {} {
     global_connect
     utl::report "Channels: $count mouth buffers for nets that reach several channels"
     return $count
+}
+
+# ---------------------------------------------------------------------------
+# Fences lifted around a repair
+# ---------------------------------------------------------------------------
+# Antenna repair legalizes its diodes itself, and a diode for a channel net
+# cannot enter an exclusive fence whose group it is not yet in. The fences
+# are lifted for the repair and put back with their members; the new
+# diodes then join their channel's group.
+proc channel_lift {} {
+    set block [ord::get_db_block]
+    set boxes [channel_boxes]
+    foreach name {A B C} {
+        set group [$block findGroup channel_$name]
+        dict set ::channel_members $name [$group getInsts]
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    return $boxes
+}
+
+proc channel_put_back {boxes} {
+    set block [ord::get_db_block]
+    channel_regions $boxes
+    foreach name {A B C} {
+        set group [$block findGroup channel_$name]
+        foreach inst [dict get $::channel_members $name] {
+            $group addInst $inst
+        }
+    }
+    channel_join 0
 }

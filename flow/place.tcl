@@ -23,8 +23,11 @@ dict for {layer adjustment} $layer_adjustment {
 # are placed by query and held meanwhile. Placement is timing-driven only:
 # a routability-driven run on the same database still had 46% overflow
 # when the timing-driven one had finished.
+# The timing-driven passes buffer nets by estimate as they go; those
+# buffers are dropped again, so that repair_design below buffers only what
+# the final placement needs.
 set channel_boxes [channel_hold]
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 channel_restore $channel_boxes
 
 # The other SRAMs' read data is captured beside the pin, outside the halo,
@@ -48,6 +51,64 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Tie sharing
+# ---------------------------------------------------------------------------
+# The floorplan gives every constant pin its own tie cell. Loads of one
+# kind within a bin of the same group share one, up to the kit's fanout
+# limit of 8, placed at their centre.
+set tie_bin  [expr {round(20.0 * $dbu)}]
+set tie_sets [dict create]
+set ties_before 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+    incr ties_before
+    set net [[$inst findITerm [expr {$master eq [lindex $tie_high 0] ? [lindex $tie_high 1] : [lindex $tie_low 1]}]] getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set cell [$load getInst]
+        set box [$cell getBBox]
+        set key [list $master [$cell getGroup] \
+            [expr {([$box xMin] + [$box xMax]) / 2 / $tie_bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $tie_bin}]]
+        dict lappend tie_sets $key [list $inst $net $load]
+    }
+}
+set ties_after 0
+dict for {key loads} $tie_sets {
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+        set share [lrange $loads $first [expr {$first + 7}]]
+        lassign [lindex $share 0] keep keep_net
+        set x 0
+        set y 0
+        foreach entry $share {
+            lassign $entry inst net load
+            set box [[$load getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            if {$net ne $keep_net} {
+                $load disconnect
+                $load connect $keep_net
+            }
+        }
+        $keep setLocation [expr {$x / [llength $share]}] [expr {$y / [llength $share]}]
+        incr ties_after
+    }
+}
+set ties_removed 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr ties_removed
+}
+utl::report "Ties: $ties_before before sharing, $ties_after after, $ties_removed removed"
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 scan_stitch_chains
@@ -59,9 +120,16 @@ write_db $build_dir/3_1_place_global.odb
 # ---------------------------------------------------------------------------
 # Electrical repair and legalization
 # ---------------------------------------------------------------------------
+# test_mode is held at 0 by case analysis, and the channel mouth buffers
+# are dont_touch, and either would leave its nets unrepaired. The margins
+# leave room for the detours and coupling that estimates miss.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports test_mode]
+unset_dont_touch [get_cells channel_mouth_*]
+repair_design -slew_margin 20 -cap_margin 20
+set_dont_touch [get_cells channel_mouth_*]
+set_case_analysis 0 [get_ports test_mode]
 
 # Sizing and cloning at placement: the path-metric read selects and the
 # branch-metric operand selects leave synthesis with high fanout.

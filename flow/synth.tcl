@@ -25,7 +25,9 @@ hierarchy -check -top $design
 
 # Each ACS lane has its own copy of the path-metric read selects and of the
 # branch-stage phase, to keep the fanout low. Equal registers would be merged.
-setattr -set keep 1 w:lane_read_select w:lane_initial_select w:lane_branch_phase %u %u %ci1 t:\$dff t:\$adff %u %i
+# The reader gives registers with a reset as $aldff cells, which must be
+# kept too.
+setattr -set keep 1 w:lane_read_select w:lane_initial_select w:lane_branch_phase %u %u %ci1 t:\$dff t:\$adff t:\$aldff t:\$dffe t:\$adffe %u %u %u %u %i
 
 # ---------------------------------------------------------------------------
 # Coarse synthesis, one module per top-level unit
