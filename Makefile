@@ -28,8 +28,9 @@ PDN_INPUTS        = flow/pdn.tcl $(SETTINGS) $(BUILD_DIR)/1_floorplan.odb
 PLACE_INPUTS      = flow/place.tcl flow/scan.tcl flow/channels.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/2_pdn.odb
 CTS_INPUTS        = flow/cts.tcl flow/channels.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/3_place.odb
 GROUTE_INPUTS     = flow/global_route.tcl flow/channels.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/4_cts.odb
-ROUTE_INPUTS      = flow/route.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
-FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
+ROUTE_INPUTS      = flow/route.tcl flow/channels.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
+ECO_INPUTS        = flow/eco.tcl flow/channels.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
+FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco.odb
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
 # they change, so that a stage reruns on a change of content, not of date.
@@ -44,7 +45,7 @@ define run_openroad
 	$(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route finish clean FORCE \
+.PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
         ci test-model bench early cases views own-checks signoff
 
 # ---------------------------------------------------------------------------
@@ -126,9 +127,19 @@ $(STAMPS)/route.sha: $(BUILD_DIR)/5_1_global_route.odb FORCE
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 	$(call run_openroad,flow/route.tcl,route)
 
+# Timing ECO on the routed database, against its own extraction
+eco: $(BUILD_DIR)/5_3_eco.odb
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(call run_openroad,flow/eco.tcl,eco)
+	@cat $(BUILD_DIR)/reports/eco_timing.txt
+
 finish: $(BUILD_DIR)/6_final.odb
 
-$(STAMPS)/finish.sha: $(BUILD_DIR)/5_route.odb FORCE
+$(STAMPS)/finish.sha: $(BUILD_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(FINISH_INPUTS))
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.sha
@@ -209,12 +220,21 @@ own-checks: $(FINAL_DB)
 	    || { echo "FAIL hand-off views"; status=1; }; \
 	CHECK_ODB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 \
 	    || { echo "FAIL floorplan and fences on the final database"; status=1; }; \
+	$${PYTHON_EXE:-python3} scripts/check_stack_drc.py $(BUILD_DIR)/final.gds --work $(BUILD_DIR)/stack_drc --threads $(THREADS) \
+	    > $(LOGS)/check_stack_drc.log 2>&1 || { echo "FAIL DRC of the merged burst SRAM stack"; status=1; }; \
 	tail -n 3 $(LOGS)/check_*.log; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
 # Sign-off: the whole design from a clean checkout, then every check
 # ---------------------------------------------------------------------------
+# Both the sign-off command and the own checks always run. Only SIGNOFF
+# PASS and every own check passing end without an error.
+SIGNOFF_LOG := $(LOGS)/signoff.log
+
 signoff: $(FINAL_DB) views
-	-$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks
+	@status=0; \
+	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -1,35 +1,58 @@
 # ===========================================================================
 # eco.tcl  Timing ECO on the routed block
 # ===========================================================================
-# Repairs the last setup and hold misses against sign-off's own parasitics,
-# moves only new and resized cells, and reroutes only the nets they touch.
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
 
 read_kit
-read_db $build_dir/6_final.odb
+read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set block [ord::get_db_block]
-# Sign-off's extraction, under its own corner names
-set parasitics_dir  $project_dir/build/signoff/$design/parasitics
-set signoff_corners [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
-foreach corner $corners {
-  read_spef -corner $corner $parasitics_dir/[dict get $signoff_corners $corner].spef
+set block      [ord::get_db_block]
+set rcx_rules  $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction at each corner's RC, as sign-off scales it, read back per corner
+proc extract_corners {tag} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    set applied 1.0
+    foreach corner $::corners {
+        set scale [dict get $::corner_rc_scale $corner]
+        set factor [expr {$scale / $applied}]
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        set applied $scale
+        write_spef $::build_dir/eco_${tag}_$corner.spef
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $::build_dir/eco_${tag}_$corner.spef
+    }
 }
 
-report_worst_slack -max
-report_worst_slack -min
+proc report_eco {tag} {
+    set file [open $::report_dir/eco_timing.txt a]
+    foreach corner $::corners {
+        puts $file [format "%-8s %-6s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" $tag $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min]]
+    }
+    close $file
+}
 
 # ---------------------------------------------------------------------------
-# Cells before the change
+# Extracted timing before the change
 # ---------------------------------------------------------------------------
+file delete -force $report_dir/eco_timing.txt
+extract_corners before
+report_eco before
+report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_before.txt
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # ---------------------------------------------------------------------------
@@ -38,59 +61,76 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 0.02 -max_passes 3
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5
 repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
 
 # Unchanged cells stay where they are during legalization.
 set touched_insts {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend touched_insts $inst
     }
-  } else {
-    lappend touched_insts $inst
-  }
 }
 channel_join 0
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
 }
-puts "ECO: [llength $touched_insts] new or resized cells"
+utl::report "ECO: [llength $touched_insts] new or resized cells"
 
 # The router keeps old wires on nets whose pins moved, so they are cleared.
 set touched_nets [dict create]
 foreach inst $touched_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched_nets [$net getName] $net
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
     }
-  }
 }
 foreach net [dict values $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+utl::report "ECO: [dict size $touched_nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed route, antennas and fill
 # ---------------------------------------------------------------------------
 set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_arguments
+set antenna_nets [check_antennas]
+for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
+    set boxes [channel_lift]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+    channel_put_back $boxes
+    detailed_route {*}$route_arguments
+    set antenna_nets [check_antennas]
 }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
 global_connect
 check_placement
 check_antennas -report_file $report_dir/eco_antennas.rpt
 
-write_db $build_dir/7_eco.odb
+# ---------------------------------------------------------------------------
+# Extracted timing after the change
+# ---------------------------------------------------------------------------
+extract_corners after
+report_eco after
+report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_after.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+
+write_db $build_dir/5_3_eco.odb
+if {$antenna_nets} {
+    error "eco: $antenna_nets antenna nets remain, see $report_dir/eco_antennas.rpt"
+}

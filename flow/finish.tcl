@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_kit
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -96,11 +96,17 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 # ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
-# The kit's extraction rules for OpenROAD hold one process corner, so each
-# corner's file carries the same nominal parasitics.
+# The kit's extraction rules for OpenROAD hold the nominal corner. The
+# slow and fast files are scaled to maximum and minimum RC as sign-off
+# scales them.
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
-foreach corner {slow typ fast} {
+set applied 1.0
+foreach corner {typ slow fast} {
+  set scale  [dict get $corner_rc_scale $corner]
+  set factor [expr {$scale / $applied}]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set applied $scale
   write_spef $build_dir/${design}_$corner.spef
 }
 

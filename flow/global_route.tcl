@@ -83,12 +83,12 @@ channel_join
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -congestion_report_file $report_dir/route_congestion_design.rpt
 
-# Setup is repaired after the tree and by the ECO stage on the routed
-# database. Repair here took over an hour from -1.9 ns (run G3), so it runs
-# only with ROUTE_SETUP_REPAIR=1. Hold is always repaired.
+# Setup is repaired on the global-route estimate, with the slow corner's
+# maximum RC, and again by the ECO stage on the extracted database.
+# ROUTE_SETUP_REPAIR=0 leaves it out for a quick trial.
 estimate_parasitics -global_routing
-if {[info exists ::env(ROUTE_SETUP_REPAIR)] && $::env(ROUTE_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 5
+if {![info exists ::env(ROUTE_SETUP_REPAIR)] || $::env(ROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
 }
 repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
 
@@ -102,9 +102,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Antennas are repaired after detailed routing (route.tcl). Repair here
-# stopped with GRT-0232, because its own incremental routes allow no
-# congestion.
+# Antennas are repaired on the global route, before any wire is drawn.
+# The repair's own incremental route must be allowed the stack's little
+# congestion, or it stops (GRT-0232).
+set boxes [channel_lift]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
+channel_put_back $boxes
+check_antennas -report_file $report_dir/route_antennas_global.rpt
 check_placement -verbose
 
 write_db $build_dir/5_1_global_route.odb

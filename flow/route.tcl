@@ -33,22 +33,25 @@ set route_arguments [list \
 detailed_route {*}$route_arguments
 write_db $build_dir/5_2_detailed_route.odb
 
-# Diodes need free sites, so the fill is taken out around a late repair.
-# A repair whose own reroute fails (GRT-0232) ends the rounds, and the
-# remaining antennas are left to the final checks.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+# Wires that detailed routing drew longer than their guides can break the
+# antenna rule again. Diodes need free sites, so the fill is taken out
+# around each round. Any antenna left stops the flow.
+set antenna_nets [check_antennas]
+for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
   remove_fillers
-  set failed [catch {repair_antennas sg13g2_antennanp -iterations 1} message]
-  channel_join 0
+  set boxes [channel_lift]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+  channel_put_back $boxes
   filler_placement $fill_cells
   global_connect
-  if {$failed} {
-    utl::warn FLW 1 "antenna repair round $round failed: $message"
-    break
-  }
   detailed_route {*}$route_arguments
+  set antenna_nets [check_antennas]
+  utl::report "Antenna round $round: $antenna_nets nets left"
 }
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 report_design_area
 write_db $build_dir/5_route.odb
+if {$antenna_nets} {
+  error "route: $antenna_nets antenna nets remain, see $report_dir/route_antennas.rpt"
+}
