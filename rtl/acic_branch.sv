@@ -269,34 +269,60 @@ module acic_branch #(
     logic              symbol_active;
     logic [7:0]        symbol;
     logic [PHASES-1:0] cycle;
+    logic [PHASES-1:0] cycle_next;
     logic [1:0]        sample_index;
     logic              symbol_last;
     logic              word_advance;
+    logic              advance_ahead;
 
     assign symbol_last  = cycle[PHASES-1] & (symbol == 8'(SYMBOLS - 1));
     assign word_advance = symbols_go | (symbol_active & cycle[PHASES-1] & ~symbol_last & (sample_index == 2'd2));
+
+    // The working register moves on in the next cycle
+    assign advance_ahead = (energy_active & (pass_q ? (energy_count == 7'd36) : (energy_count == 7'd68)))
+                         | (symbol_active & cycle[PHASES-2] & (sample_index == 2'd2));
+
+    always_comb begin
+        cycle_next = cycle;
+        if (symbols_go)
+            cycle_next = 1;
+        else if (symbol_active && symbol_last)
+            cycle_next = '0;
+        else if (symbol_active)
+            cycle_next = {cycle[PHASES-2:0], cycle[PHASES-1]};
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_active <= 1'b0;
             symbol        <= 8'd0;
-            cycle         <= '0;
             sample_index  <= 2'd0;
         end else if (symbols_go) begin
             symbol_active <= 1'b1;
             symbol        <= 8'd0;
-            cycle         <= 1;
             sample_index  <= 2'd0;
         end else if (symbol_active) begin
-            cycle <= {cycle[PHASES-2:0], cycle[PHASES-1]};
             if (cycle[PHASES-1]) begin
                 symbol       <= symbol + 8'd1;
                 sample_index <= (sample_index == 2'd2) ? 2'd0 : sample_index + 2'd1;
             end
-            if (symbol_last) begin
+            if (symbol_last)
                 symbol_active <= 1'b0;
-                cycle         <= '0;
-            end
+        end
+    end
+
+    // The tap selects take their own copies of the cycle, one for every six
+    // select bits, so that no buffer stands between a copy and the
+    // multipliers. The synthesis script keeps the copies apart.
+    logic [4*DOTS-1:0][CYCLES-1:0] select_cycle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle        <= '0;
+            select_cycle <= '0;
+        end else begin
+            cycle        <= cycle_next;
+            select_cycle <= {4*DOTS{cycle_next[CYCLES-1:0]}};
         end
     end
 
@@ -304,8 +330,9 @@ module acic_branch #(
     // Sample words
     // -----------------------------------------------------------------------
 
-    // Word w + 1 is requested when word w moves to the working register, so
-    // that any read latency up to 3 PHASES - 2 cycles is hidden.
+    // Word w + 1 is requested in the cycle in which word w moves to the
+    // working register, so that any read latency up to 3 PHASES - 1 cycles
+    // is hidden.
     logic        incoming_clk;
     logic        working_clk;
     logic [59:0] incoming;
@@ -321,7 +348,7 @@ module acic_branch #(
             mem_req   <= 1'b1;
             mem_word  <= 6'd0;
             next_word <= 6'd1;
-        end else if (word_advance && next_word != 6'd50) begin
+        end else if (advance_ahead && next_word != 6'd50) begin
             mem_req   <= 1'b1;
             mem_word  <= next_word;
             next_word <= next_word + 6'd1;
@@ -388,8 +415,10 @@ module acic_branch #(
             selected_q = '0;
             for (int c = 0; c < CYCLES; c++) begin
                 if (c * DOTS + u < 6) begin
-                    selected_i = selected_i | ({12{cycle[c]}} & tap_i[12*(c*DOTS+u) +: 12]);
-                    selected_q = selected_q | ({12{cycle[c]}} & tap_q[12*(c*DOTS+u) +: 12]);
+                    for (int b = 0; b < 12; b++) begin
+                        selected_i[b] = selected_i[b] | (select_cycle[4*u + b/6][c] & tap_i[12*(c*DOTS+u) + b]);
+                        selected_q[b] = selected_q[b] | (select_cycle[4*u + 2 + b/6][c] & tap_q[12*(c*DOTS+u) + b]);
+                    end
                 end
             end
             real_part[22*u +: 22]      <= 22'(sample_i * $signed(selected_i));

@@ -38,7 +38,7 @@ module acic_burst_mem (
   logic [5:0]  request_word;
   logic [2:0]  fill_macro;
   logic [2:0]  proc_macro;
-  logic [3:0][2:0]  read_client;
+  logic [4:0][2:0]  read_client;
   logic [3:0][2:0]  read_macro;
   logic [63:0] macro_rdata [6];
   logic [2:0][59:0] pair_rdata;
@@ -63,25 +63,27 @@ module acic_burst_mem (
   // Read return tags
   // ---------------------------------------------------------------------------
 
+  // The macro tag is needed up to the final select, the client up to the
+  // read data register after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 4; stage++) begin
+      for (int stage = 0; stage < 5; stage++)
         read_client[stage] <= 3'b000;
-        read_macro[stage]  <= 3'd0;
-      end
+      for (int stage = 0; stage < 4; stage++)
+        read_macro[stage] <= 3'd0;
     end else begin
       read_client[0] <= {regen_req & ~regen_write, detector_req, estimator_req};
       read_macro[0]  <= proc_macro;
-      for (int stage = 1; stage < 4; stage++) begin
+      for (int stage = 1; stage < 5; stage++)
         read_client[stage] <= read_client[stage - 1];
-        read_macro[stage]  <= read_macro[stage - 1];
-      end
+      for (int stage = 1; stage < 4; stage++)
+        read_macro[stage] <= read_macro[stage - 1];
     end
   end
 
-  assign estimator_valid = read_client[3][0];
-  assign detector_valid  = read_client[3][1];
-  assign regen_valid     = read_client[3][2];
+  assign estimator_valid = read_client[4][0];
+  assign detector_valid  = read_client[4][1];
+  assign regen_valid     = read_client[4][2];
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -213,8 +215,9 @@ module acic_burst_mem (
   // Read data
   // ---------------------------------------------------------------------------
 
-  // Each channel's pair is selected into a register at its mouth, and the
-  // final select lies east of the stack.
+  // Each channel's pair is selected into a register at its mouth. The final
+  // select is registered east of the stack, because the wire from the three
+  // mouths and the clients' arithmetic after it do not fit in one cycle.
   for (genvar k = 0; k < 3; k++) begin : g_pair
     logic pair_clk;
 
@@ -230,11 +233,20 @@ module acic_burst_mem (
     end
   end
 
-  always_comb begin
+  logic rdata_clk;
+
+  acic_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (|read_client[3]),
+    .test_mode (test_mode),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     case (read_macro[3][2:1])
-      2'd0:    mem_rdata = pair_rdata[0];
-      2'd1:    mem_rdata = pair_rdata[1];
-      default: mem_rdata = pair_rdata[2];
+      2'd0:    mem_rdata <= pair_rdata[0];
+      2'd1:    mem_rdata <= pair_rdata[1];
+      default: mem_rdata <= pair_rdata[2];
     endcase
   end
 

@@ -73,7 +73,7 @@ module acic_detector #(
     // -----------------------------------------------------------------------
 
     logic                term_advance;
-    logic [15:0]         lane_branch_phase;
+    logic [63:0]         lane_branch_phase;
     logic                select_active;
     logic                select_initial;
     logic                select_bank;

@@ -154,8 +154,9 @@ module acic_regen (
     // -----------------------------------------------------------------------
 
     // Reads and writes take alternate cycles. A word read lands in mem_wdata
-    // and is written back at the next write turn, before the following read
-    // can return.
+    // and is written back at the next write turn. At a read latency of five
+    // cycles the port registers take it on the same edge that loads the
+    // following word into mem_wdata.
     logic request_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -20,7 +20,7 @@ module acic_regfile #(
     input  logic                     term_advance,
 
     // Branch metric stage, two cycles ahead of the ACS
-    input  logic [15:0]              lane_branch_phase,
+    input  logic [63:0]              lane_branch_phase,
     output logic [64*LANES-1:0]      lane_energy,
     output logic [72*LANES-1:0]      lane_desired,
     output logic [72*LANES-1:0]      lane_interferer,
@@ -186,6 +186,7 @@ module acic_regfile #(
     // Branch stage operands
     // -----------------------------------------------------------------------
 
+    // Sum j of a lane takes its operands under its own copy of the phase
     always_comb begin
         lane_energy     = '0;
         lane_desired    = '0;
@@ -194,11 +195,11 @@ module acic_regfile #(
             for (int j = 0; j < 4; j++) begin
                 for (int phase = 0; phase < PHASES; phase++) begin
                     lane_energy[64*lane+16*j +: 16] = lane_energy[64*lane+16*j +: 16]
-                        | ({16{lane_branch_phase[PHASES*lane + phase]}} & energy_of(hypothesis(phase, lane, j)));
+                        | ({16{lane_branch_phase[PHASES*(4*lane + j) + phase]}} & energy_of(hypothesis(phase, lane, j)));
                     lane_desired[72*lane+18*j +: 18] = lane_desired[72*lane+18*j +: 18]
-                        | ({18{lane_branch_phase[PHASES*lane + phase]}} & current_desired[18*desired_slot(phase, lane, j) +: 18]);
+                        | ({18{lane_branch_phase[PHASES*(4*lane + j) + phase]}} & current_desired[18*desired_slot(phase, lane, j) +: 18]);
                     lane_interferer[72*lane+18*j +: 18] = lane_interferer[72*lane+18*j +: 18]
-                        | ({18{lane_branch_phase[PHASES*lane + phase]}} & current_interferer[18*interferer_slot(phase, lane, j) +: 18]);
+                        | ({18{lane_branch_phase[PHASES*(4*lane + j) + phase]}} & current_interferer[18*interferer_slot(phase, lane, j) +: 18]);
                 end
             end
         end

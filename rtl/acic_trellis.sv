@@ -15,7 +15,7 @@ module acic_trellis #(
 
     // Register file schedule
     output logic                   term_advance,
-    output logic [15:0]            lane_branch_phase,
+    output logic [63:0]            lane_branch_phase,
     output logic                   select_active,
     output logic                   select_initial,
     output logic                   select_bank,
@@ -105,14 +105,15 @@ module acic_trellis #(
     end
 
     // Each lane's operand selects load about 200 inputs, so every lane gets
-    // its own copy of the phase. The synthesis script keeps the copies apart.
+    // its own copy of the phase for each of its four branch sums, about 50
+    // loads a copy. The synthesis script keeps the copies apart.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             branch_phase      <= '0;
             lane_branch_phase <= '0;
         end else begin
             branch_phase      <= branch_phase_next;
-            lane_branch_phase <= {LANES{branch_phase_next}};
+            lane_branch_phase <= {4*LANES{branch_phase_next}};
         end
     end
 
