@@ -29,28 +29,28 @@ found.
    ===  =====================================================  ========  ==========================================================  ===============================
    1    Halves chosen by timeslot parity: a lone timeslot      Serious   The fill half is the half not being processed, swapped by   ``silence``, ``fast_input``,
         is never processed, and timeslot 0 of the next                   a toggle. It closes when it holds every enabled carrier,    ``workload``                   
-        frame lands on a half that still holds timeslot 4.              or at a beat of another timeslot or a repeated carrier.
-   2    Branch energy taken as abs(r)^2: taps (2, 1, 0) and    Moderate  The energy is abs(s)^2 of the hypothesis, once a burst.    Model unit test against a
+        frame lands on a half that still holds timeslot 4.               or at a beat of another timeslot or a repeated carrier.
+   2    Branch energy taken as abs(r)^2: taps (2, 1, 0) and    Moderate  The energy is abs(s)^2 of the hypothesis, once a burst.     Model unit test against a
         sample 1 choose s = 3 and a wrong bit.                                                                                       direct abs(r - s)^2 trellis
    3    Pass 2 split four plus one needs 18 correlation        Moderate  Pass 2 splits its taps three plus two, 12 terms.            ``workload`` bursts without an
         terms against 16 register slots.                                                                                             interferer, bit-exact
    4    Path-metric reads select among 8 to 16 registers       Moderate  One-hot registered read selects, branch-metric              Placed timing at the slow
         inside the one-cycle loop.                                       differences formed a cycle ahead, loop at the center.       corner, recorded in runs/
-   5    Asynchronous reset assertion corrupts a                Moderate  Each pin reaches only its own synchronizer, which asserts  ``reset_core``, ``reset_cfg``
+   5    Asynchronous reset assertion corrupts a                Moderate  Each pin reaches only its own synchronizer, which asserts   ``reset_core``, ``reset_cfg``
         coefficient write between the domains.                           and releases on its own clock edge.
    6    New codes used with a partly written matrix.           Moderate  13 matrix sets, a set pointer sampled with the codes at     ``reconfigure``
                                                                          burst start.
    7    SRAM input hold with sharp data slews misses by        Moderate  One delay cell budgeted per SRAM input pin, macro clock     Hold-buffer share script,
         about 0.65 ns on some 490 pins.                                  allowed to lead its flops by up to 0.4 ns.                  hold at both corners
-   8    SRAM stack taller than a small core.                   Serious   Channels and base derived from the frozen outline.         CI floorplan check,
+   8    SRAM stack taller than a small core.                   Serious   Channels and base derived from the frozen outline.          CI floorplan check,
                                                                                                                                      placement macro check
    9    A carrier-mask change or configuration reset in        Serious   The mask is recorded at the half's first burst, and a half  ``mask_change``
         mid-burst closes the half, and the burst is split.               closes only at an accepted TLAST or between bursts.
                                                                          Disabled carriers are consumed without a half.
-   10   A configuration reset during a coefficient access     Moderate  The core cancels a pending access when the request drops,   ``reset_cfg``
+   10   A configuration reset during a coefficient access      Moderate  The core cancels a pending access when the request drops,   ``reset_cfg``
         answers the next access with the old one's data.                 and the slave keeps its ready signals low until the core
                                                                          reports idle.
-   11   The start of a burst's processing cannot be seen at   Minor     The throughput figures are measured at the ports, from the  ``workload``
+   11   The start of a burst's processing cannot be seen at    Minor     The throughput figures are measured at the ports, from the  ``workload``
         the ports, so the burst bound was not testable.                  previous output burst or the closing TLAST.
    ===  =====================================================  ========  ==========================================================  ===============================
 
@@ -109,4 +109,51 @@ at reset. The findings and their fixes follow.
         out the branch unit's latency limit and new figures.             specification, and the figures updated.
    23   Scan shift writes the burst SRAMs at random, as the    Minor     Open. Shift power is not a limit of the specification.      None
         access registers did before the change.
+   ===  =====================================================  ========  ==========================================================  ===============================
+
+5. Findings from the first routed pass
+======================================
+
+Sign-off run S1 on the first routed pass (run record R09) and the trial
+placement P14 that followed it (run record R10) showed the faults below.
+Each is given with its fix and the run that covers it. Findings 27 to 29
+change the RTL after freeze. Their commit was read against the
+requirements and this specification by a reviewer new to the change, with
+the result given in run record R10.
+
+.. table:: Findings from the first routed pass
+
+   ===  =====================================================  ========  ==========================================================  ===============================
+   No.  Failing case                                           Severity  Fix                                                         Covered by
+   ===  =====================================================  ========  ==========================================================  ===============================
+   24   Setup at the slow corner misses by 2.438 ns from the   Serious   The port registers, whose SRAM inputs have several ns of    Placement P14, no port register
+        input stream's fill select to                                    setup to spare, are placed at the east mouth of their       misses setup
+        ``u_burst_mem.g_port[5].data[24]``, about 2.5 mm                 channel at their SRAM's height, and the captures stay
+        of wire in one cycle (S1). 82 of the 257 failing                 beside the read pins. A variant that registered every
+        endpoints are port registers.                                    write and request at the mouth in RTL passed all nine
+                                                                         bench runs but started at 55.2% utilization, beyond the
+                                                                         two points allowed, and was not taken.
+   25   Synthesis merges the lanes' copies of the branch-      Moderate  The keep rule also takes registers with a reset, which      Synthesis of P14, 16 phase
+        stage phase into four flops, because the keep rule               the reader gives as ``$aldff``.                             flops
+        misses registers with a reset. One flop drives
+        about 800 loads.
+   26   Every constant pin has its own tie cell (8,103, a      Moderate  Loads of one kind within 20 um in one group share a tie,    Placement P14, 2,864 ties
+        seventh of the cells), which crowds the channel                  up to the fanout limit of 8. Closes finding 20.
+        fences (finding 20).
+   27   The lanes' branch sums (103 endpoints) miss by up to   Moderate  Each lane has one copy of the phase for each of its four    Testbench, all nine runs
+        1.08 ns at P14. Each lane's phase copy drives about              branch sums, about 50 loads a copy. 48 flops, no cycles.    (bench run B-fanout)
+        200 operand selects through three to four buffer
+        levels at the fanout limit of 8.
+   28   The branch unit's products (27 endpoints) miss by up   Moderate  The tap selects take their own copies of the cycle          Testbench, all nine runs
+        to 0.98 ns at P14. The path starts at ``cycle[1]``,              (``select_cycle``), one for every six select bits, kept     (bench run B-fanout)
+        which reaches the tap selects through buffers before             apart in synthesis. 24 flops, no cycles.
+        the multiply.
+   29   The regenerator's write data (19 endpoints) misses by  Moderate  The final read select is registered east of the stack, so   Testbench, all nine runs
+        up to 0.62 ns at P14. The read tag runs through the              reads return in five cycles. The branch unit requests each  (bench run B-fanout), burst
+        final 3:1 read select and about 2 ns of wire into the            word one cycle earlier and hides 3 (16/``LANES``) - 1       2,094 and timeslot 22,339
+        cleaning arithmetic.                                             cycles. 63 flops and one clock gate.                        cycles
+   30   The kit's DRC deck marks 2,576 M2.b shapes where the   Serious   The pairs stand one row (3.78 um) apart, since a gap under  Merged-stack DRC check,
+        back-to-back burst SRAMs abut, once their layouts are            1.8 um breaks NW.b or NW.b1.                                floorplan check
+        merged. The sign-off DRC reads the SRAMs as black
+        boxes and does not see them.
    ===  =====================================================  ========  ==========================================================  ===============================

@@ -237,17 +237,19 @@ sample in bits 19:0. Bits 63:60 are written as zero. Halves are interleaved
 over the stack (half 0 in ``u_burst0``, ``u_burst2`` and ``u_burst4``).
 
 Each macro has its own port registers (enable, write, read, address and
-write data), placed in the macro's channel and loaded from the input
-stream's write or from the processing request. A processing read therefore reaches
+write data), placed at the east mouth of the macro's channel and loaded
+from the input stream's write or from the processing request. A processing read therefore reaches
 the macro one cycle after its request, and the input stream's write one
 cycle after the stream presents it. The read data is captured beside each
 macro, and the two captures of a channel go through a registered select at
 the channel's east mouth. The final select among the three channels lies
-east of the stack. Read data returns four cycles after its request, with
-the client's valid strobe. Both paths into a macro pass one register, so
+east of the stack. Its output is registered, so read data returns five
+cycles after its request, with the client's valid strobe. Both paths into a macro pass one register, so
 writes and reads keep their order, and each read carries its macro as a tag
-to the selects. The branch unit hides a read latency of up to 3 (16/``LANES``) - 2
-cycles, which at eight lanes is exactly four.
+to the selects. The branch unit requests each sample word in the cycle in
+which the previous word moves to its working register. It therefore hides a
+read latency of up to 3 (16/``LANES``) - 1 cycles, which is five at eight
+lanes.
 
 Each channel is a placement fence. It holds the port and capture registers
 and clock gates of its two macros, and the buffers, delay cells, ties and
@@ -350,9 +352,13 @@ binding paths and their budgets at the slow corner follow.
    Burst channel           A capture flop to its pair register at the channel mouth, up to
                            about 800 um along the channel, has a whole cycle less the
                            capture flop's clock-to-output.
+   Burst read data         The three pair registers reach the read data register east of
+                           the stack through the final select, with about 2 ns of wire, in
+                           one cycle. The clients' arithmetic starts from that register.
    Burst port registers    The input stream's data and the regenerator's write data reach
-                           each channel's port registers through one select, about 2.5 mm
-                           to the far end of channel A at most, in one cycle.
+                           the port registers at each channel's mouth through one select,
+                           in one cycle. From there to the SRAM pins, up to about 800 um
+                           along the channel, is wire with the whole SRAM setup margin.
    SRAM inputs             Setup has several ns to spare. Hold is about 1.0 ns with sharp
                            data slews, so one delay cell is budgeted per data and address pin.
    clk to cfg_clk          Both trees are balanced to each other, because their crossings
@@ -374,16 +380,21 @@ The ``shift`` mode runs both clocks at 40 ns.
 
 The outline is a 3:2 rectangle with the long side horizontal. Starting
 utilization is the synthesized standard-cell area, scan flops counted at
-their scan size, plus the SRAM area, over the core area. It was 53% at RTL
-freeze, and a later netlist may start up to two points higher in the
-frozen outline. The
-SRAM area is 658,000 um2 (six 784.48 x 118.78 um macros and two 416.64 x
+their scan size, plus the SRAM area, over the core area. Tie cells,
+buffers, clock cells and fill added by the flow are not counted. The
+outline was sized for 53% at RTL freeze, and every later netlist must
+start within two points of 53% in the frozen outline. Final utilization
+counts every placed cell except fill, plus the SRAMs, over the core area,
+and is reported without a limit. The SRAM area is 658,000 um2 (six 784.48 x 118.78 um macros and two 416.64 x
 118.78 um macros). With about 620,000 um2 of cells the core is about
 1,900 x 1,270 um. The outline is fixed at RTL freeze from the measured cell
 area.
 
 The burst SRAMs form a stack on the west side. Facing macros share a
-channel for their pins, which sit on the macro's lower edge in R0.
+channel for their pins, which sit on the macro's lower edge in R0. The
+back-to-back pairs stand one row (3.78 um) apart. Their top edges carry
+NWell and Metal2 at the boundary, so abutted macros break M2.b in the
+merged layout and a smaller gap breaks NW.b or NW.b1 (1.8 um).
 
 .. table:: Macro placement
 
@@ -391,8 +402,8 @@ channel for their pins, which sit on the macro's lower edge in R0.
    Instance                Orient  Place
    ======================  ======  ===================================================================
    u_burst0                R0      North-west corner, pins down into channel A
-   u_burst1, u_burst2      MX, R0  Back to back below channel A, channels A and B
-   u_burst3, u_burst4      MX, R0  Back to back below channel B, channels B and C
+   u_burst1, u_burst2      MX, R0  Back to back below channel A, one row apart, channels A and B
+   u_burst3, u_burst4      MX, R0  Back to back below channel B, one row apart, channels B and C
    u_burst5                MX      Pins up into channel C, its base 150 to 220 um above the south edge
    u_coef                  R0      North edge, east of the stack
    u_surv                  MX      South edge, below the register file and lanes
@@ -431,18 +442,25 @@ figures are those of the floorplan stage on that commit's synthesis, with
    Starting utilization                        52.8%
    Stack channels                              109.62 um
    Stack base above the south edge             219.24 um
-   Free height above the stack                 54.66 um
+   Gap between back-to-back SRAMs              3.78 um
+   Free height above the stack                 47.10 um
    ==========================================  ====================
 
 The core snaps to whole rows (3.78 um) and sites (0.48 um), which puts the
 starting utilization 0.2 points under 53%. The channels are at their
 110 um limit and the base at its 220 um limit (both rounded down to the
-placement grid), so the remaining 54.66 um stays free at the north edge.
+placement grid). The two gaps between back-to-back SRAMs take 7.56 um, so
+the remaining 47.10 um stays free at the north edge.
 From RTL freeze on, an RTL change needs a reason from a report, a review
 or a failing test, named in its commit. The burst memory's port registers
 and mouth selects were added after freeze, because global routing
 overflowed over the stack (run records R04 to R06). They add 544 flops and
-put the starting utilization at 54.1% in the frozen outline.
+put the starting utilization at 54.1% in the frozen outline, within the
+two points allowed. The select copies of the lanes and the branch unit and
+the registered read data were added after the first routed pass, because
+their paths missed setup at placement (design review, findings 27 to 29).
+With the lane copies that synthesis had merged before (finding 25) they
+bring the netlist to 7,558 flops and the starting utilization to 54.6%.
 
 Macros keep the R0 and MX orientations, because their supply pins run
 upright on Metal4 and are crossed by Metal5 straps. The power grid uses
