@@ -48,23 +48,31 @@ quiet cycles in which any unexpected beat fails.
    mask_change     CARRIER_MASK written in mid-burst, and a configuration reset in mid-timeslot.
    ==============  ==============================================================================
 
-The workload run of the sign-off command's bench check (commit 0a0f404,
-with the burst memory's port registers) gave ``burst_cycles`` 2,090 and
-``timeslot_cycles`` 22,295, against 3,000 and 36,000. Before that change
-(commit 371f065) they were 2,088 and 22,271.
+The workload run of the sign-off command's bench check (bench run
+B-fanout, commit e0e6bdf, with the five-cycle read and the select copies)
+gave ``burst_cycles`` 2,094 and ``timeslot_cycles`` 22,339, against 3,000
+and 36,000. With the burst memory's port registers alone (commit 0a0f404)
+they were 2,090 and 22,295, and before that change (commit 371f065) 2,088
+and 22,271.
+
+The bench runs at four lanes only. At eight lanes, which the requirements
+allow, a branch-unit word arrives in the very cycle before it is needed,
+so one more cycle of read latency would pass every bench run at four
+lanes and break eight. A throwaway monitor showed exactly that on a
+scratch copy, but no committed check covers the eight-lane margin.
 
 3. Coverage and mutants
 =======================
 
-The sign-off command's coverage check over all runs (commit 0a0f404) gave
-99.6% of lines and 99.1% of branches (99.7% and 99.1% at commit 371f065,
-1,566 of 1,570 lines and 560 of 565 branches). The
+The sign-off command's coverage check over all runs (bench run B-fanout,
+commit e0e6bdf) gave 99.75% of lines (1,594 of 1,598) and 99.31% of
+branches (575 of 579); at commit 0a0f404 it gave 99.6% and 99.1%. The
 lines not reached are the ``test_mode`` bypass of the reset synchronizer,
 the unreachable default arms of three state machines and one arm in the
 output unit.
 
 Its mutant check caught 28 of 30 mutants over all modules and 19 of 20 in
-control logic at both commits. Three mutants survive in the draw, and each
+control logic at commits 0a0f404 and e0e6bdf. Three mutants survive in the draw, and each
 was examined.
 
 .. table:: Surviving mutants
