@@ -77,7 +77,10 @@ foreach inst [$block getInsts] {
         lappend touched_insts $inst
     }
 }
-channel_join 0
+# New buffers that repair dropped over the stack or into a fence they do
+# not serve go to the channel mouths, since the locked design leaves them
+# no legal site within reach there.
+channel_join
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
