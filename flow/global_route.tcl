@@ -56,24 +56,40 @@ foreach box [channel_boxes] {
 }
 
 pin_access
-# Only the trunk keeps its non-default rule (clock_trunk). Any other is
-# taken off, because global routing drops such rules one net at a time,
-# each time with a new round of congestion iterations (GRT-0273).
+# No net keeps a non-default rule. Global routing drops such rules one net
+# at a time where it meets congestion, each time with a new round of
+# congestion iterations (GRT-0273), which took 28 minutes in R11 for 15 of
+# the trunk's nets, so the trunk's double width and spacing go too.
 foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
 
-# The stack's channels keep some overflow, which detailed routing is left
-# to resolve; the figure is recorded in the congestion report.
 file delete -force $report_dir/route_congestion.rpt
 global_route \
   -congestion_iterations   10 \
   -allow_congestion \
   -congestion_report_file  $report_dir/route_congestion.rpt \
   -verbose
+
+# Detailed routing starts only without overflow, so the stage stops here
+# at once when the first route leaves any; a missing report stops it too.
+set overflow 0
+set congestion $report_dir/route_congestion.rpt
+if {![file exists $congestion]} {
+  set overflow "an unknown number of"
+} else {
+  set report [open $congestion]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^violation type:} $line]} { incr overflow }
+  }
+  close $report
+}
+utl::report "Global route: $overflow congested areas in $congestion"
+if {$overflow ne "0" && (![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW))} {
+  error "global route: $overflow congested areas remain, see $congestion"
+}
 
 # ---------------------------------------------------------------------------
 # Repair at global route
@@ -123,23 +139,3 @@ check_antennas -report_file $report_dir/route_antennas_global.rpt
 check_placement -verbose
 
 write_db $build_dir/5_1_global_route.odb
-
-# Detailed routing starts only without overflow. The incremental route
-# writes no congestion report, so the first route's report is read; a
-# missing report stops the flow like overflow does.
-set overflow 0
-set congestion $report_dir/route_congestion.rpt
-if {![file exists $congestion]} {
-  set overflow "an unknown number of"
-} else {
-  set report [open $congestion]
-  while {[gets $report line] >= 0} {
-    if {[regexp {^violation type:} $line]} { incr overflow }
-  }
-  close $report
-}
-utl::report "Global route: $overflow congested areas in $congestion"
-if {$overflow ne "0" && (![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW))} {
-  error "global route: $overflow congested areas remain, see $congestion"
-}
-
