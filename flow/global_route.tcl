@@ -44,17 +44,6 @@ foreach {layer adjustment} {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The channels hold few cells, but every port register's net runs along
-# its channel from the mouth to its SRAM pin beside the capture nets to the
-# pair registers. Their horizontal layers keep nearly all their tracks.
-foreach box [channel_boxes] {
-  lassign $box name x_min y_min x_max y_max
-  set region [list $x_min [expr {$y_min - $macro_halo}] [expr {$x_max + $macro_halo}] [expr {$y_max + $macro_halo}]]
-  foreach layer {Metal3 Metal5} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.05
-  }
-}
-
 pin_access
 # No net keeps a non-default rule. Global routing drops such rules one net
 # at a time where it meets congestion, each time with a new round of
@@ -68,7 +57,7 @@ foreach net [[ord::get_db_block] getNets] {
 
 file delete -force $report_dir/route_congestion.rpt
 global_route \
-  -congestion_iterations   10 \
+  -congestion_iterations   30 \
   -allow_congestion \
   -congestion_report_file  $report_dir/route_congestion.rpt \
   -verbose
