@@ -111,14 +111,60 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # Detailed route, antennas and fill
 # ---------------------------------------------------------------------------
 set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_arguments
+
+# The router can stop on untouched nets into SRAM or block pins with a
+# non-orthogonal wire (DRT-1010, trial T1). Those nets lose their wires and
+# the route runs again once. On T1 the second route stopped on other such
+# nets, so a route that fails again leaves the ECO out: the routed
+# database goes on unchanged, and the report says so.
+proc eco_route {arguments} {
+    for {set attempt 0} {$attempt < 2} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$arguments} message]
+        set messages [utl::teeStringEnd]
+        if {!$failed} {
+            return 1
+        }
+        set nets [lmap {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $messages] {set name}]
+        set nets [lsort -unique $nets]
+        if {[llength $nets] == 0} {
+            error "eco: detailed route failed: $message"
+        }
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        utl::warn FLW 3 "ECO: detailed route stopped on [llength $nets] nets with non-orthogonal wires"
+    }
+    return 0
+}
+if {![eco_route $route_arguments]} {
+    set file [open $report_dir/eco_timing.txt a]
+    puts $file "not applied: the ECO's detailed route stopped twice on non-orthogonal wires (DRT-1010); 5_route.odb goes on unchanged"
+    close $file
+    file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
+    utl::warn FLW 4 "ECO not applied, the routed database goes on unchanged"
+    exit
+}
+# Diodes only: jumpers rewrite routed wires through the global router,
+# which stopped on the routed database (DRT-1010, trial T1). A repair
+# that fails ends the rounds, and any antenna left stops the flow below.
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
     set boxes [channel_lift]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
+    set failed [catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only} message]
     channel_put_back $boxes
-    detailed_route {*}$route_arguments
+    if {$failed} {
+        utl::warn FLW 2 "ECO antenna repair round $round failed: $message"
+        break
+    }
+    if {![eco_route $route_arguments]} {
+        error "eco: detailed route after antenna repair failed"
+    }
     set antenna_nets [check_antennas]
+    utl::report "ECO antenna round $round: $antenna_nets nets left"
 }
 filler_placement $fill_cells
 global_connect
