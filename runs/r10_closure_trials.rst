@@ -18,10 +18,11 @@ commits named, in build folders of their own, at the thread count given.
    =====  ===================  =======  =========================================================================
    Run    Scripts              Threads  Result
    =====  ===================  =======  =========================================================================
-   T1     b01b57e (route),     8        Clock stage, global route and detailed route of P13. Antenna repair on
-          1d67cf5 (clock)               the global route stopped in its own legalization (DPL-0036), then ran
-                                        with the fences lifted: 191 antenna nets to 0 before detailed routing.
-                                        Global-route estimate -1.78 ns at maximum RC, without setup repair.
+   T1     b01b57e (route),     8        Clock stage, global route, detailed route and ECO of P13. Antenna
+          1d67cf5 (clock),              repair on the global route stopped in its own legalization (DPL-0036),
+          0989197 (ECO)                 then ran with the fences lifted: 191 antenna nets to 0 before detailed
+                                        routing, 33 after it and 0 after one round. Global-route estimate
+                                        -1.78 ns at maximum RC without setup repair, -1.93 ns extracted.
    T2     58f1b27 (place)      4        Placement of P13's netlist without the placer's buffers. Setup repair
                                         started at -8.19 ns and was stopped after 10 minutes on one endpoint.
    P14    58f1b27, floorplan   4        Synthesis with the keep fix, placement with the new scripts and the
@@ -105,11 +106,28 @@ follows global placement inserted 4,162 buffers on 1,188 nets at P14, with
 20% slew and capacitance margins. The classes of the final cells are given
 in R11.
 
+ECO on the routed database
+==========================
+
+On T1's routed database the ECO stage extracted both corners (slow at
+-1.933 ns, TNS -177.4 ns, hold at the fast corner -0.018 ns) and repaired
+setup to -0.608 ns on 80 endpoints by sizing 384 cells and swapping pins
+on 335, with 173 buffers from ``repair_design`` and 8 hold buffers. Its
+buffering moves all failed (RSZ-0075), because the extracted nets cannot
+be rebuffered. Twelve of the new buffers first found no legal site next to
+the locked design (DPL-0036) and now go to the channel mouths. The ECO's
+detailed route then stopped on 51 untouched nets into SRAM and block pins
+with non-orthogonal wires (DRT-1010), although the routed database holds
+no such segment before the route. Routing again without those nets' wires
+stopped on 38 others, and destroying the wires of all 2,617 nets into SRAM
+and block pins gave 275,577 violations at 60% of the first iteration, so
+that trial was stopped. The ECO stage therefore routes again once and
+otherwise passes the routed database on unchanged, with a note in its
+report. The cause in the router is not found.
+
 What went unchecked
 ===================
 
-T1's detailed route, ECO and finish stages were still running when R11
-started, so R11 is the first run through the new ECO stage and the
-antenna repair after detailed routing. P14's clock stage was not taken to
+T1's finish stage was not run. P14's clock stage was not taken to
 global route, because the RTL changed. No trial tried a region for the
 register file and the lanes.
