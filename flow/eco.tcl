@@ -61,6 +61,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Setup repair after the tree strings long chains of single-drive rebuffer
+# cells on some paths (22 in a row, 2.4 ns, on a lane path of R11). Chained
+# ones are removed before the repair, and the nets they touched are routed
+# again.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "NULL" && [string match rebuffer* [$driver getName]]} {
+            lappend chained $inst
+        }
+    }
+}
+set chain_nets {}
+foreach inst $chained {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend chain_nets [[$iterm getNet] getName]
+        }
+    }
+}
+utl::report "ECO: [llength $chained] chained rebuffer cells removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}[lmap inst $chained {$inst getName}]
+}
+
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5
 repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
@@ -97,6 +125,12 @@ foreach inst $touched_insts {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched_nets [$net getName] $net
         }
+    }
+}
+foreach name $chain_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched_nets $name $net
     }
 }
 foreach net [dict values $touched_nets] {
