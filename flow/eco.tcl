@@ -5,6 +5,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
 
+# ECO_SKIP=1 passes the routed database on unchanged, for a run that has
+# no time for the ECO; the report says so.
+if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
+    set file [open $report_dir/eco_timing.txt w]
+    puts $file "not applied: ECO_SKIP=1; 5_route.odb goes on unchanged"
+    close $file
+    file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
+    exit
+}
+
 read_kit
 read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
