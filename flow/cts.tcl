@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
+source $flow_dir/repair.tcl
 
 read_kit
 read_db $build_dir/3_place.odb
@@ -785,6 +786,13 @@ if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
 # Timing repair at both corners
 # ---------------------------------------------------------------------------
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+
+# As at placement, chained rebuffer cells go and their paths are sized
+# again without new buffers.
+if {[llength [remove_rebuffer_chains]] > 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
+}
+
 repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
 channel_join
 detailed_placement

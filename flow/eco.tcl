@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
+source $flow_dir/repair.tcl
 
 # ECO_SKIP=1 passes the routed database on unchanged, for a run that has
 # no time for the ECO; the report says so.
@@ -71,33 +72,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Setup repair after the tree strings long chains of single-drive rebuffer
-# cells on some paths (22 in a row, 2.4 ns, on a lane path of R11). Chained
-# ones are removed before the repair, and the nets they touched are routed
-# again.
-set chained {}
-foreach inst [$block getInsts] {
-    if {![string match rebuffer* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [net_driver [$iterm getNet]]
-        if {$driver ne "NULL" && [string match rebuffer* [$driver getName]]} {
-            lappend chained $inst
-        }
-    }
-}
-set chain_nets {}
-foreach inst $chained {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend chain_nets [[$iterm getNet] getName]
-        }
-    }
-}
-utl::report "ECO: [llength $chained] chained rebuffer cells removed"
-if {[llength $chained] > 0} {
-    remove_buffers {*}[lmap inst $chained {$inst getName}]
-}
+# Chained rebuffer cells go before the repair, and the nets that they
+# touched are routed again.
+set chain_nets [remove_rebuffer_chains]
 
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5

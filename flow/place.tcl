@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/channels.tcl
+source $flow_dir/repair.tcl
 
 read_kit
 read_db $build_dir/2_pdn.odb
@@ -135,28 +136,9 @@ set_case_analysis 0 [get_ports test_mode]
 # branch-metric operand selects leave synthesis with high fanout.
 repair_timing -setup -setup_margin 0.10 -repair_tns 100
 
-# repair_timing can string long chains of rebuffer cells on one path and
-# then give up on it. Chained ones are removed, and the path is sized again
-# without new buffers.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-            if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
-                lappend chained [$inst getName]
-            }
-        }
-    }
-}
-puts "Rebuffer cells in chains: [llength $chained]"
-if {[llength $chained] > 0} {
-    remove_buffers {*}$chained
+# Chained rebuffer cells go, and their paths are sized again without new
+# buffers.
+if {[llength [remove_rebuffer_chains]] > 0} {
     repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffering
 }
 
