@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
-source $flow_dir/repair.tcl
 
 # ECO_SKIP=1 passes the routed database on unchanged, for a run that has
 # no time for the ECO; the report says so.
@@ -72,9 +71,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Chained rebuffer cells go before the repair, and the nets that they
-# touched are routed again.
-set chain_nets [remove_rebuffer_chains]
 
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5
@@ -112,12 +108,6 @@ foreach inst $touched_insts {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set touched_nets [$net getName] $net
         }
-    }
-}
-foreach name $chain_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set touched_nets $name $net
     }
 }
 foreach net [dict values $touched_nets] {
