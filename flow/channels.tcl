@@ -191,7 +191,34 @@ proc channel_join {{evict 1}} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$x < $east + $halo && $y > $stack_bottom - $halo && $y < $stack_top + $halo} {
-            $inst setLocation [expr {$east + $halo + 1000}] [$box yMin]
+            # The cell goes to the centre of its placed neighbours east of
+            # the stack, and only where there are none to the stack's
+            # edge: R11 left a lane register at the mouth of channel A,
+            # a millimetre from its lane.
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
+                if {[llength [$net getITerms]] > 20} continue
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell eq $inst || [[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
+                    set other_box [$cell getBBox]
+                    set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
+                    if {$other_x < $east + $halo} continue
+                    set sum_x [expr {$sum_x + $other_x}]
+                    set sum_y [expr {$sum_y + ([$other_box yMin] + [$other_box yMax]) / 2}]
+                    incr count
+                }
+            }
+            if {$count} {
+                $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+            } else {
+                $inst setLocation [expr {$east + $halo + 1000}] [$box yMin]
+            }
             incr evicted
         }
     }
@@ -212,6 +239,10 @@ proc channel_join {{evict 1}} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            # A scan link or reset alone does not make a cell serve a
+            # channel; R11 lost a lane's difference register to the mouth of
+            # channel A through its scan input.
+            if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
             foreach other [$net getITerms] {
                 if {[[$other getMTerm] getName] in {SCD SCE RESET_B}} continue
                 set group [[$other getInst] getGroup]
