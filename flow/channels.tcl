@@ -183,6 +183,13 @@ proc channel_join {{evict 1}} {
         if {$stack_top eq "" || [$box yMax] > $stack_top} { set stack_top [$box yMax] }
     }
     set east [[lindex $fences 0] xMax]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set evicted 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -214,11 +221,25 @@ proc channel_join {{evict 1}} {
                     incr count
                 }
             }
+            set target_x [expr {$east + $halo + 1000}]
+            set target_y [$box yMin]
             if {$count} {
-                $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-            } else {
-                $inst setLocation [expr {$east + $halo + 1000}] [$box yMin]
+                set centre_x [expr {round($sum_x / $count)}]
+                set centre_y [expr {round($sum_y / $count)}]
+                set free 1
+                foreach macro $macro_boxes {
+                    lassign $macro x_min y_min x_max y_max
+                    if {$centre_x > $x_min - $halo && $centre_x < $x_max + $halo &&
+                        $centre_y > $y_min - $halo && $centre_y < $y_max + $halo} {
+                        set free 0
+                    }
+                }
+                if {$free} {
+                    set target_x $centre_x
+                    set target_y $centre_y
+                }
             }
+            $inst setLocation $target_x $target_y
             incr evicted
         }
     }
