@@ -12,6 +12,7 @@ if {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP)} {
     puts $file "not applied: ECO_SKIP=1; 5_route.odb goes on unchanged"
     close $file
     file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
+    file mtime $build_dir/5_3_eco.odb [clock seconds]
     exit
 }
 
@@ -156,6 +157,7 @@ if {![eco_route $route_arguments]} {
     puts $file "not applied: the ECO's detailed route stopped twice on non-orthogonal wires (DRT-1010); 5_route.odb goes on unchanged"
     close $file
     file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
+    file mtime $build_dir/5_3_eco.odb [clock seconds]
     utl::warn FLW 4 "ECO not applied, the routed database goes on unchanged"
     exit
 }
