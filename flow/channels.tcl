@@ -183,13 +183,6 @@ proc channel_join {{evict 1}} {
         if {$stack_top eq "" || [$box yMax] > $stack_top} { set stack_top [$box yMax] }
     }
     set east [[lindex $fences 0] xMax]
-    set macro_boxes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
     set evicted 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -198,48 +191,7 @@ proc channel_join {{evict 1}} {
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$x < $east + $halo && $y > $stack_bottom - $halo && $y < $stack_top + $halo} {
-            # The cell goes to the centre of its placed neighbours east of
-            # the stack, and only where there are none to the stack's
-            # edge: R11 left a lane register at the mouth of channel A,
-            # a millimetre from its lane.
-            set sum_x 0.0
-            set sum_y 0.0
-            set count 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-                if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
-                if {[llength [$net getITerms]] > 20} continue
-                foreach other [$net getITerms] {
-                    set cell [$other getInst]
-                    if {$cell eq $inst || [[$cell getMaster] isBlock] || ![$cell isPlaced]} continue
-                    set other_box [$cell getBBox]
-                    set other_x [expr {([$other_box xMin] + [$other_box xMax]) / 2}]
-                    if {$other_x < $east + $halo} continue
-                    set sum_x [expr {$sum_x + $other_x}]
-                    set sum_y [expr {$sum_y + ([$other_box yMin] + [$other_box yMax]) / 2}]
-                    incr count
-                }
-            }
-            set target_x [expr {$east + $halo + 1000}]
-            set target_y [$box yMin]
-            if {$count} {
-                set centre_x [expr {round($sum_x / $count)}]
-                set centre_y [expr {round($sum_y / $count)}]
-                set free 1
-                foreach macro $macro_boxes {
-                    lassign $macro x_min y_min x_max y_max
-                    if {$centre_x > $x_min - $halo && $centre_x < $x_max + $halo &&
-                        $centre_y > $y_min - $halo && $centre_y < $y_max + $halo} {
-                        set free 0
-                    }
-                }
-                if {$free} {
-                    set target_x $centre_x
-                    set target_y $centre_y
-                }
-            }
-            $inst setLocation $target_x $target_y
+            $inst setLocation [expr {$east + $halo + 1000}] [$box yMin]
             incr evicted
         }
     }
@@ -260,10 +212,6 @@ proc channel_join {{evict 1}} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            # A scan link or reset alone does not make a cell serve a
-            # channel; R11 lost a lane's difference register to the mouth of
-            # channel A through its scan input.
-            if {[[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
             foreach other [$net getITerms] {
                 if {[[$other getMTerm] getName] in {SCD SCE RESET_B}} continue
                 set group [[$other getInst] getGroup]

@@ -18,6 +18,7 @@ import odb
 TECH_LEF = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 BUCKET_UM = 20.0
 TOLERANCE_UM = 0.01
+VIA_REACH_UM = 4.0
 
 database = Path(sys.argv[1] if len(sys.argv) > 1 else "build/acic/6_final.odb")
 folder = Path(sys.argv[2] if len(sys.argv) > 2 else "build/signoff/acic/ir")
@@ -113,13 +114,25 @@ def wire_width(net, layer, x0, y0, x1, y1):
 
 
 def via_cuts(net, lower, upper, points):
-    """The cut count of the via between two layers at either node."""
+    """The cut count of the via between two layers at either node. The
+    drop analysis places the two nodes of a via from TopMetal1 down to a
+    macro grid's Metal5 strap on each strap's own grid, up to a few um
+    apart, so a via that holds neither node but lies in the box of the two
+    nodes, widened by VIA_REACH_UM, stands in."""
     between = {name for name, index in order.items() if order[lower] < index < order[upper]}
     for x, y in points:
         for rect, cut_layer, cuts in vias[net].get((int(x // BUCKET_UM), int(y // BUCKET_UM)), []):
             if cut_layer in between and inside(x, y, rect):
                 return cut_layer, cuts
-    return None, None
+    (x0, y0), (x1, y1) = points
+    box = (min(x0, x1) - VIA_REACH_UM, min(y0, y1) - VIA_REACH_UM, max(x0, x1) + VIA_REACH_UM, max(y0, y1) + VIA_REACH_UM)
+    found = None
+    for key in set(bucket_keys(*box)):
+        for rect, cut_layer, cuts in vias[net].get(key, []):
+            if cut_layer in between and rect[0] <= box[2] and rect[2] >= box[0] and rect[1] <= box[3] and rect[3] >= box[1]:
+                if found is None or cuts < found[1]:
+                    found = (cut_layer, cuts)
+    return found if found else (None, None)
 
 
 # ---------------------------------------------------------------------------
