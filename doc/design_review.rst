@@ -156,4 +156,12 @@ the result given in run record R10.
         back-to-back burst SRAMs abut, once their layouts are            1.8 um breaks NW.b or NW.b1.                                floorplan check
         merged. The sign-off DRC reads the SRAMs as black
         boxes and does not see them.
+   31   With the port registers at the mouths (finding 24),    Moderate  Open. The port nets and the capture nets share each         Global route G9 of R11
+        every port net runs along its channel to its SRAM pin            channel's horizontal tracks; lower adjustments by region
+        beside the capture nets to the pair registers, about             broke the router's capacity count (G8).
+        270 horizontal nets across one cut of a channel, and
+        global routing leaves 97 overflow there (R11).
+   32   The capture registers beside the read pins drive       Moderate  Open. Candidates are a stronger capture flop or a buffer    Sign-off run S3
+        their channel to the pair registers at the mouth, up             at the capture, both within the channel fence.
+        to 567 fF against the 300 fF limit (S3).
    ===  =====================================================  ========  ==========================================================  ===============================

@@ -41,6 +41,17 @@ area reported by ``report_design_area``, SRAMs included.
    G5    7f0c08a   Global route of C2                   Global route  -1.44       -397.5     +0.03       8           .      .
    D1    7f0c08a   Detailed route of G5                 Route         .           .          .           .           0      .
    S1    7f0c08a   Sign-off run on the routed design    Sign-off      -2.438      -77.88     +0.019      .           0      1,648,093
+   G6    b01b57e   T1: P13 at maximum RC, antennas      Global route  -1.78       -700.8     +0.03       10          .      .
+   P14   58f1b27   Lane copies kept, ports at mouths    Placement     -1.078      -102.4     -0.641      .           .      .
+   P15   e0e6bdf   R11: fanout copies, read register    Placement     -1.699      -189.7     -0.643      .           .      .
+   C3    e0e6bdf   R11 clock stage                      Clock tree    -2.299      -200.1     +0.02       .           .      .
+   C4    d2608ab   T5: C3 with rebuffer chains removed  Clock tree    -1.71       -142.4     +0.02       .           .      .
+   G7    e0e6bdf   R11, trunk non-default rule          Global route  stopped     .          .           94          .      .
+   G8    65ce6d3   R11, channel region adjustments      Global route  stopped     .          .           1,671       .      .
+   G9    5202c20   R11, no rules, 30 iterations         Global route  -3.44       -666.3     -0.01       97          .      .
+   D2    5202c20   R11 detailed route of G9             Route         .           .          .           .           0      .
+   S3    b7a9e4f   R11 sign-off run of make signoff     Sign-off      -3.375      -151.6     +0.023      .           0      1,612,701
+   S4    cb35d01   S3 again with --record               Sign-off      -3.375      -151.6     +0.023      .           0      1,612,701
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -53,7 +64,10 @@ stopped before detailed routing (R05). D1 is the first routed database,
 and S1 the sign-off command's whole run on it (R09); its DRC column is the
 sign-off DRC count, and its area is the standard cells and SRAMs of the
 final database. A dot marks a figure that the stage does not produce or that
-the run did not reach.
+the run did not reach. Placement and clock-tree runs from P14 on estimate
+wires at maximum RC at the slow corner, so their figures read lower than
+those before them on the same netlist (R10). G6 ran on T1's clock stage of
+P13 and D2 to S3 form R11, whose make overrides R11 gives.
 
 2. Records
 ==========
@@ -67,3 +81,5 @@ the run did not reach.
 - R07, Burst memory channels, judged at global route
 - R08, Clock trunk designed from the floorplan
 - R09, First routed pass and whole sign-off run
+- R10, Trials after the first routed pass
+- R11, Rebuild from a clean checkout and sign-off run S3

@@ -1,0 +1,18 @@
+name,figure,value
+acic,bench_burst_cycles,2094
+acic,bench_timeslot_cycles,22339
+acic,bench_traffic_end_ns,440201
+acic,bench_traffic_start_ns,19885
+acic,cell_area_um2,954641
+acic,core_area_um2,2.61025e+06
+acic,die_area_um2,2.68609e+06
+acic,die_aspect,1.50013
+acic,excepted_endpoints,0
+acic,exceptions,5
+acic,hold_slack_ns,0.022781
+acic,period_ns,7.3
+acic,power_mw,42.451
+acic,setup_slack_ns,-3.375
+acic,synth_cells,38384
+acic,timed_endpoints,32873
+acic,wire_length_um,3.62546e+06
