@@ -197,8 +197,12 @@ were R09's (R11's views are committed since cb35d01); and record, because
 ``runs/signoff.csv`` did not exist yet. The sign-off command's own note
 says that it takes the kit's nominal rules at 1.12 and 0.88 times their
 capacitance for the slow and fast corners, with resistance unscaled. The
-flow scaled both by 1.11 and 0.89 in R11; it scales capacitance alone
-since commit e32cd47.
+flow scaled both by 1.11 and 0.89 in R11. Commit e32cd47 scaled the
+capacitance alone, but CI's placement then stopped in legalization
+(DPL-0036, a pair register and its clone), and commit 39b126b went back to
+R11's scaling. A change that placed cells left over the stack at their
+neighbours' centre stopped the same way and was taken out too. Both stay
+open.
 
 Run S4 is the whole run again with ``--record``, from a clean clone of
 commit cb35d01 (R11's views committed) on R11's build folder.

@@ -71,9 +71,12 @@ and the skew (0.667 ns) exceed their limits, and the floorplan check finds
 
 Fixes made after R11 and not yet run through sign-off: the clock stage
 removes chained rebuffer cells (trial T5: -1.71 ns against -2.30 ns at the
-clock stage), corner parasitics scale capacitance only, as sign-off does,
-and the current-density check matches the macro grid's vias. The runs
-are described in `runs/` (R10 and R11).
+clock stage), and the current-density check matches the macro grid's
+vias. Two further changes were taken out again because CI's placement
+then stopped in legalization (DPL-0036): placing cells that the placer
+leaves over the stack at their neighbours' centre, and scaling only the
+capacitance per corner, as sign-off does. The runs are described in
+`runs/` (R10 and R11).
 
 ## Layout of the repository
 
