@@ -98,6 +98,40 @@ proc channel_create {boxes} {
             }
         }
     }
+    # The pair select of each channel, a two-way gate on the captures of its
+    # two SRAMs and the register behind it, stands between those captures,
+    # so that one net a bit leaves the channel instead of two.
+    foreach group [lmap box $boxes {$block findGroup channel_[lindex $box 0]}] {
+        set channel [string range [$group getName] 8 end]
+        foreach capture [$group getInsts] {
+            if {![is_register [$capture getMaster]]} continue
+            set output [$capture findITerm Q]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                set gate [$load getInst]
+                if {![$load isInputSignal] || [$gate getGroup] ne "NULL" || [is_register [$gate getMaster]]} continue
+                set result [lindex [lmap iterm [$gate getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}] 0]
+                if {$result eq "" || [$result getNet] eq "NULL"} continue
+                set sinks [lmap iterm [[$result getNet] getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+                if {[llength $sinks] != 1 || [[lindex $sinks 0] getMTerm] eq "NULL" || [[[lindex $sinks 0] getMTerm] getName] ne "D"} continue
+                set register [[lindex $sinks 0] getInst]
+                if {![is_register [$register getMaster]] || [$register getGroup] ne "NULL"} continue
+                set sources 0
+                set foreign 0
+                foreach iterm [$gate getITerms] {
+                    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                    set driver [net_driver [$iterm getNet]]
+                    if {$driver eq "NULL"} continue
+                    set from [channel_of $driver]
+                    if {$from eq $channel} { incr sources } elseif {$from ne ""} { incr foreign }
+                }
+                if {$sources >= 2 && !$foreign} {
+                    channel_add $group $gate
+                    channel_add $group $register
+                }
+            }
+        }
+    }
     foreach group [lmap box $boxes {$block findGroup channel_[lindex $box 0]}] {
         foreach inst [$group getInsts] {
             set clock [$inst findITerm CLK]
@@ -137,6 +171,18 @@ proc channel_join {{evict 1}} {
             if {[$inst getGroup] ne "NULL" || [string match channel_mouth_* [$inst getName]]} continue
             set master [$inst getMaster]
             if {[$master isBlock]} continue
+
+            # A clone from repair_timing takes its original's name and a
+            # number, and joins the original's group.
+            if {[regexp {^(.+)_[0-9]+$} [$inst getName] -> original]} {
+                set source [$block findInst $original]
+                if {$source ne "NULL" && [$source getGroup] ne "NULL" && [string match channel_* [[$source getGroup] getName]]} {
+                    [$source getGroup] addInst $inst
+                    incr joined
+                    set changed 1
+                    continue
+                }
+            }
             if {![regexp {^sg13g2_(buf|inv|dly|tie|antenna|dlygate|s?lgcp)} [$master getName]]} continue
             set outputs {}
             foreach iterm [$inst getITerms] {
@@ -190,7 +236,7 @@ proc channel_join {{evict 1}} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$x < $east + $halo && $y > $stack_bottom - $halo && $y < $stack_top + $halo} {
+        if {$x < $east && $y > $stack_bottom - $halo && $y < $stack_top + $halo} {
             $inst setLocation [expr {$east + $halo + 1000}] [$box yMin]
             incr evicted
         }
@@ -207,7 +253,7 @@ proc channel_join {{evict 1}} {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
         if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}} continue
         set box [$inst getBBox]
-        if {([$box xMin] + [$box xMax]) / 2 >= $east + $halo} continue
+        if {([$box xMin] + [$box xMax]) / 2 >= $east} continue
         set served ""
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -385,19 +431,27 @@ proc channel_hold {} {
             dict lappend taken $r [list $left [expr {$left + $width}]]
         }
 
-        # The rest of each row is blocked, edge to edge with the held cells,
-        # so that no other cell is drawn into the channel and no area is
-        # counted twice.
-        set ::channel_blockages [expr {[info exists ::channel_blockages] ? $::channel_blockages : {}}]
+        # The rest of each row is filled with held fill cells, edge to edge
+        # with the held cells, so that no other cell is drawn into the
+        # channel and no area is counted twice. Fill cells serve where
+        # blockages would not, because the global placer counts the area of
+        # every blockage of the block inside each placement region too.
+        set ::channel_fills [expr {[info exists ::channel_fills] ? $::channel_fills : {}}]
+        set fill_masters [lmap cell {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {[ord::get_db] findMaster $cell}]
         for {set r 0} {$r < [llength $rows]} {incr r} {
             lassign [lindex $rows $r] row_y row_left row_right site
-            set top [expr {$row_y + [$site getHeight]}]
             set from $row_left
             set spans [expr {[dict exists $taken $r] ? [lsort -integer -index 0 [dict get $taken $r]] : {}}]
             foreach span [concat $spans [list [list $row_right $row_right]]] {
                 lassign $span span_left span_right
-                if {$span_left > $from} {
-                    lappend ::channel_blockages [odb::dbBlockage_create $block $from $row_y $span_left $top]
+                foreach master $fill_masters {
+                    while {$from + [$master getWidth] <= $span_left} {
+                        set fill [odb::dbInst_create $block $master channel_fill_[llength $::channel_fills]]
+                        $fill setLocation $from $row_y
+                        $fill setPlacementStatus FIRM
+                        lappend ::channel_fills $fill
+                        set from [expr {$from + [$master getWidth]}]
+                    }
                 }
                 set from [expr {max($from, $span_right)}]
             }
@@ -412,10 +466,10 @@ proc channel_hold {} {
 
 proc channel_restore {boxes} {
     set block [ord::get_db_block]
-    foreach blockage $::channel_blockages {
-        odb::dbBlockage_destroy $blockage
+    foreach fill $::channel_fills {
+        odb::dbInst_destroy $fill
     }
-    set ::channel_blockages {}
+    set ::channel_fills {}
     # The held cells return to their groups by name, because the placer's
     # buffers may now stand between them and their SRAM pins.
     channel_regions $boxes
