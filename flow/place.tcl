@@ -28,13 +28,89 @@ dict for {layer adjustment} $layer_adjustment {
 # buffers are dropped again, so that repair_design below buffers only what
 # the final placement needs.
 set channel_boxes [channel_hold]
+
+# The path-metric loop runs from the register file through a lane and back
+# in one cycle, so the register file and the lanes, with the gates that
+# feed only them, are given one region at the centre of the logic area
+# above the survivor SRAM, sized from their area. The region serves global
+# placement only, because the detailed placer keeps the cells that repair
+# and the clock tree add later, which belong to no group, out of it.
+set loop_patterns {u_detector.u_regfile.* u_detector.g_lane*}
+set loop_density  0.62
+set loop_aspect   1.2
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set loop_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![is_register [$inst getMaster]]} continue
+    foreach pattern $loop_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            dict set loop_cells $inst 1
+            break
+        }
+    }
+}
+set loop_registers [dict size $loop_cells]
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [dict keys $loop_cells] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
+            set gate [net_driver [$iterm getNet]]
+            if {$gate eq "NULL" || [dict exists $loop_cells $gate]} continue
+            set master [$gate getMaster]
+            if {[$master isBlock] || [is_register $master] || [$gate getGroup] ne "NULL"} continue
+            if {[regexp {^sg13g2_(tie|antenna|fill)} [$master getName]]} continue
+            set inside 1
+            foreach output [$gate getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal] && ![dict exists $loop_cells [$load getInst]]} { set inside 0 }
+                }
+            }
+            if {$inside} {
+                dict set loop_cells $gate 1
+                set changed 1
+            }
+        }
+    }
+}
+set loop_area 0.0
+foreach inst [dict keys $loop_cells] {
+    set master [$inst getMaster]
+    set loop_area [expr {$loop_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set surv_box [[lindex [lmap inst [$block getInsts] {if {[[$inst getMaster] isBlock] && [regexp "(^|\\.)$sram_surv\\.u_macro\$" [$inst getName]]} {set inst} else continue}] 0] getBBox]
+set core_box [$block getCoreArea]
+set loop_height [expr {sqrt($loop_area / $loop_density / $loop_aspect)}]
+set loop_width  [expr {$loop_height * $loop_aspect}]
+set loop_x [expr {([$surv_box xMin] + [$surv_box xMax]) / 2.0 / $dbu}]
+set loop_y [expr {([$surv_box yMax] / double($dbu) + $macro_halo + [$core_box yMax] / double($dbu)) / 2.0}]
+set loop_region [odb::dbRegion_create $block acs_loop]
+$loop_region setRegionType INCLUSIVE
+odb::dbBox_create $loop_region \
+    [expr {round(($loop_x - $loop_width / 2.0) * $dbu)}] [expr {round(($loop_y - $loop_height / 2.0) * $dbu)}] \
+    [expr {round(($loop_x + $loop_width / 2.0) * $dbu)}] [expr {round(($loop_y + $loop_height / 2.0) * $dbu)}]
+set loop_group [odb::dbGroup_create $loop_region acs_loop]
+foreach inst [dict keys $loop_cells] {
+    $loop_group addInst $inst
+}
+utl::report [format "Loop region: %d registers and %d gates, %.0f um2, %.1f x %.1f um at (%.1f, %.1f) um" \
+    $loop_registers [expr {[dict size $loop_cells] - $loop_registers}] $loop_area $loop_width $loop_height $loop_x $loop_y]
+
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+
+foreach inst [$loop_group getInsts] {
+    $loop_group removeInst $inst
+}
+odb::dbGroup_destroy $loop_group
+odb::dbRegion_destroy $loop_region
 channel_restore $channel_boxes
 
 # The other SRAMs' read data is captured beside the pin, outside the halo,
 # because the read path has only about 1.6 ns left for wire and setup.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [channel_of_macro $inst] ne ""} continue
