@@ -27,14 +27,14 @@ set block      [ord::get_db_block]
 set rcx_rules  $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Extraction at each corner's RC, as sign-off scales it, read back per corner
+# Extraction at each corner's capacitance, as sign-off scales it, read back
 proc extract_corners {tag} {
     extract_parasitics -ext_model_file $::rcx_rules
     set applied 1.0
     foreach corner $::corners {
-        set scale [dict get $::corner_rc_scale $corner]
+        set scale [dict get $::corner_cap_scale $corner]
         set factor [expr {$scale / $applied}]
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
         set applied $scale
         write_spef $::build_dir/eco_${tag}_$corner.spef
     }

@@ -97,15 +97,15 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 # Parasitics
 # ---------------------------------------------------------------------------
 # The kit's extraction rules for OpenROAD hold the nominal corner. The
-# slow and fast files are scaled to maximum and minimum RC as sign-off
-# scales them.
+# slow and fast files scale its capacitance by 1.12 and 0.88, as sign-off
+# does.
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 extract_parasitics -ext_model_file $rcx_rules
 set applied 1.0
 foreach corner {typ slow fast} {
-  set scale  [dict get $corner_rc_scale $corner]
+  set scale  [dict get $corner_cap_scale $corner]
   set factor [expr {$scale / $applied}]
-  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   set applied $scale
   write_spef $build_dir/${design}_$corner.spef
 }

@@ -139,10 +139,11 @@ set scan_chain_file   $build_dir/scan_chains.txt
 # OpenROAD sessions
 # ---------------------------------------------------------------------------
 # Wire parasitics per layer, from the kit's calibration for OpenROAD at
-# nominal RC. Sign-off extracts the slow corner at maximum and the fast
-# corner at minimum RC, about 11% either side of nominal, so the estimates
-# are scaled alike. Vias take the technology LEF's resistance per cut,
-# which sign-off also uses, not the calibration's tenth of it.
+# nominal RC. Sign-off extracts the slow corner with the kit's rules at
+# 1.12 times their capacitance and the fast corner at 0.88 times, with
+# resistance unscaled, so the estimates scale capacitance alike. Vias take
+# the technology LEF's resistance per cut, which sign-off also uses, not
+# the calibration's tenth of it.
 set layer_rc [dict create \
     Metal1 {8.54576e-03 1e-10} \
     Metal2 {2.53519e-03 1.69121e-04} \
@@ -152,7 +153,7 @@ set layer_rc [dict create \
 set via_resistance [dict create Via1 20e-3 Via2 20e-3 Via3 20e-3 Via4 20e-3 TopVia1 4e-3 TopVia2 2.2e-3]
 set signal_wire_rc {2.07259e-03 1.73072e-04}
 set clock_wire_rc  {2.48603e-03 1.44812e-04}
-set corner_rc_scale [dict create slow 1.11 typ 1.0 fast 0.89]
+set corner_cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
 proc read_kit {} {
     read_lef $::tech_lef
@@ -184,18 +185,18 @@ proc read_constraints {} {
     # leaves scan_en free only so that hold repair sees the shift paths.
     set_false_path -setup -from [get_ports scan_en]
     foreach name [sta::scenes] {
-        set scale [dict get $::corner_rc_scale $name]
+        set scale [dict get $::corner_cap_scale $name]
         dict for {layer rc} $::layer_rc {
             set_layer_rc -corner $name -layer $layer \
-                -resistance [expr {[lindex $rc 0] * $scale}] -capacitance [expr {[lindex $rc 1] * $scale}]
+                -resistance [lindex $rc 0] -capacitance [expr {[lindex $rc 1] * $scale}]
         }
         dict for {via resistance} $::via_resistance {
             set_layer_rc -corner $name -via $via -resistance $resistance
         }
         set_wire_rc -corner $name -signal \
-            -resistance [expr {[lindex $::signal_wire_rc 0] * $scale}] -capacitance [expr {[lindex $::signal_wire_rc 1] * $scale}]
+            -resistance [lindex $::signal_wire_rc 0] -capacitance [expr {[lindex $::signal_wire_rc 1] * $scale}]
         set_wire_rc -corner $name -clock \
-            -resistance [expr {[lindex $::clock_wire_rc 0] * $scale}] -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}]
+            -resistance [lindex $::clock_wire_rc 0] -capacitance [expr {[lindex $::clock_wire_rc 1] * $scale}]
     }
 }
 
