@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
+source $flow_dir/repair.tcl
 
 read_kit
 read_db $build_dir/4_cts.odb
@@ -105,6 +106,9 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 -conges
 estimate_parasitics -global_routing
 if {![info exists ::env(ROUTE_SETUP_REPAIR)] || $::env(ROUTE_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
+  if {[llength [remove_rebuffer_chains]] > 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
+  }
 }
 repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
 
