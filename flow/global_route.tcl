@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
 source $flow_dir/repair.tcl
+source $flow_dir/antennas.tcl
 
 read_kit
 read_db $build_dir/4_cts.odb
@@ -125,9 +126,7 @@ report_tns
 # Antennas are repaired on the global route, before any wire is drawn.
 # The repair's own incremental route must be allowed the stack's little
 # congestion, or it stops (GRT-0232).
-set boxes [channel_lift]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
-channel_put_back $boxes
+repair_channel_antennas -iterations 5 -ratio_margin 20 -allow_congestion
 check_antennas -report_file $report_dir/route_antennas_global.rpt
 check_placement -verbose
 

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
+source $flow_dir/antennas.tcl
 
 read_kit
 read_db $build_dir/5_1_global_route.odb
@@ -39,9 +40,7 @@ write_db $build_dir/5_2_detailed_route.odb
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
   remove_fillers
-  set boxes [channel_lift]
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
-  channel_put_back $boxes
+  repair_channel_antennas -iterations 1 -ratio_margin 10 -allow_congestion
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_arguments
