@@ -241,9 +241,10 @@ write data), placed at the east mouth of the macro's channel and loaded
 from the input stream's write or from the processing request. A processing read therefore reaches
 the macro one cycle after its request, and the input stream's write one
 cycle after the stream presents it. The read data is captured beside each
-macro, and the two captures of a channel go through a registered select at
-the channel's east mouth. The final select among the three channels lies
-east of the stack. Its output is registered, so read data returns five
+macro. The two captures of one bit stand one above the other on either side
+of the channel, and their registered select stands between them, so that
+one net a bit runs along the channel to its east mouth. The final select
+among the three channels lies east of the stack. Its output is registered, so read data returns five
 cycles after its request, with the client's valid strobe. Both paths into a macro pass one register, so
 writes and reads keep their order, and each read carries its macro as a tag
 to the selects. The branch unit requests each sample word in the cycle in
@@ -252,8 +253,9 @@ read latency of up to 3 (16/``LANES``) - 1 cycles, which is five at eight
 lanes.
 
 Each channel is a placement fence. It holds the port and capture registers
-and clock gates of its two macros, and the buffers, delay cells, ties and
-diodes whose loads all lie in the channel. Resets, scan enable, test mode
+and clock gates of its two macros, the pair select and its registers, and
+the buffers, delay cells, ties and diodes whose loads all lie in the
+channel. Resets, scan enable, test mode
 and scan links that reach several channels enter each channel through a
 buffer of its own at the mouth. No signal net therefore joins two channels,
 and every net of a channel leaves it at its east mouth, because the SRAMs
@@ -345,16 +347,17 @@ binding paths and their budgets at the slow corner follow.
    ======================  ===================================================================
    ACS loop                Registered one-hot read select, 16-bit add and parallel compares,
                            one-hot select and write multiplexer, about 6.0 ns of 7.08 ns.
-                           The register file and lanes are placed at the center of the
-                           logic area. No timing exception applies to them.
+                           The register file and lanes are placed in one region at the
+                           center of the logic area. No timing exception applies to them.
    SRAM read               5.2 ns clock-to-output plus 5% to a capture flop within 50 um of
                            the pin, with no logic between.
-   Burst channel           A capture flop to its pair register at the channel mouth, up to
-                           about 800 um along the channel, has a whole cycle less the
-                           capture flop's clock-to-output.
+   Burst channel           A capture flop to its pair register between the two captures of
+                           its bit, across the channel, has a whole cycle less the capture
+                           flop's clock-to-output.
    Burst read data         The three pair registers reach the read data register east of
-                           the stack through the final select, with about 2 ns of wire, in
-                           one cycle. The clients' arithmetic starts from that register.
+                           the stack through the final select, up to about 800 um along the
+                           channel and about 2 ns of wire beyond its mouth, in one cycle.
+                           The clients' arithmetic starts from that register.
    Burst port registers    The input stream's data and the regenerator's write data reach
                            the port registers at each channel's mouth through one select,
                            in one cycle. From there to the SRAM pins, up to about 800 um
@@ -413,6 +416,14 @@ The stack is 712.7 um of SRAM plus three channels. The channel width is the
 core height less the SRAM height and a 150 um base, divided by three and
 limited to 60 to 110 um. The base then takes what is left, up to 220 um,
 and any remainder stays free at the north edge.
+
+The register file and the ACS lanes, with every gate whose loads all lie
+among them, are placed in one region during global placement. The region
+is centred above the survivor SRAM, midway between its halo and the north
+edge, and is sized from their cell area at 62% density with a width of 1.2
+times its height. The region is removed before repair and legalization,
+because the detailed placer would keep the cells that repair and the clock
+tree add, which belong to no group, out of it.
 
 .. table:: Pin placement
 

@@ -21,12 +21,10 @@ dict for {layer adjustment} $layer_adjustment {
 # Global placement
 # ---------------------------------------------------------------------------
 # The global placer diverges with the channel fences, so the channel cells
-# are placed by query and held meanwhile. Placement is timing-driven only:
-# a routability-driven run on the same database still had 46% overflow
-# when the timing-driven one had finished.
-# The timing-driven passes buffer nets by estimate as they go; those
-# buffers are dropped again, so that repair_design below buffers only what
-# the final placement needs.
+# are placed by query and held meanwhile. A routability-driven run still
+# had 46% overflow when a timing-driven one had finished, and the
+# timing-driven mode stops with a region (RSZ-2008 in its rebuffering), so
+# global placement is driven by wire length and the loop region.
 set channel_boxes [channel_hold]
 
 # The path-metric loop runs from the register file through a lane and back
@@ -100,7 +98,7 @@ foreach inst [dict keys $loop_cells] {
 utl::report [format "Loop region: %d registers and %d gates, %.0f um2, %.1f x %.1f um at (%.1f, %.1f) um" \
     $loop_registers [expr {[dict size $loop_cells] - $loop_registers}] $loop_area $loop_width $loop_height $loop_x $loop_y]
 
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+global_placement -density $place_density
 
 foreach inst [$loop_group getInsts] {
     $loop_group removeInst $inst
