@@ -33,7 +33,7 @@ set channel_boxes [channel_hold]
 # above the survivor SRAM, sized from their area. The region serves global
 # placement only, because the detailed placer keeps the cells that repair
 # and the clock tree add later, which belong to no group, out of it.
-set loop_patterns {u_detector.u_regfile.* u_detector.g_lane*}
+set loop_patterns {u_detector.u_regfile.* u_detector.g_lane* u_detector.u_trellis.result*}
 set loop_density  0.62
 set loop_aspect   1.2
 set block [ord::get_db_block]
@@ -75,6 +75,24 @@ while {$changed} {
         }
     }
 }
+
+# Registers whose every load lies in the loop, such as the branch unit's
+# term stage that writes the correlation terms, join it as well.
+set feeders 0
+foreach inst [$block getInsts] {
+    if {[dict exists $loop_cells $inst] || ![is_register [$inst getMaster]] || [$inst getGroup] ne "NULL"} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set inside 1
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $loop_cells [$load getInst]]} { set inside 0 }
+    }
+    if {$inside} {
+        dict set loop_cells $inst 1
+        incr feeders
+    }
+}
+
 set loop_area 0.0
 foreach inst [dict keys $loop_cells] {
     set master [$inst getMaster]
@@ -95,8 +113,8 @@ set loop_group [odb::dbGroup_create $loop_region acs_loop]
 foreach inst [dict keys $loop_cells] {
     $loop_group addInst $inst
 }
-utl::report [format "Loop region: %d registers and %d gates, %.0f um2, %.1f x %.1f um at (%.1f, %.1f) um" \
-    $loop_registers [expr {[dict size $loop_cells] - $loop_registers}] $loop_area $loop_width $loop_height $loop_x $loop_y]
+utl::report [format "Loop region: %d registers, %d gates and %d feeding registers, %.0f um2, %.1f x %.1f um at (%.1f, %.1f) um" \
+    $loop_registers [expr {[dict size $loop_cells] - $loop_registers - $feeders}] $feeders $loop_area $loop_width $loop_height $loop_x $loop_y]
 
 global_placement -density $place_density
 
