@@ -58,28 +58,34 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 file delete -force $report_dir/route_congestion.rpt
+utl::teeStringBegin
 global_route \
   -congestion_iterations   30 \
   -allow_congestion \
   -congestion_report_file  $report_dir/route_congestion.rpt \
   -verbose
+set messages [utl::teeStringEnd]
 
 # Detailed routing starts only without overflow, so the stage stops here
-# at once when the first route leaves any; a missing report stops it too.
-set overflow 0
+# at once when the first route leaves any. The figure is the total of the
+# router's final congestion report; the router writes the file of
+# congested areas only when there are some, and output without the
+# report stops the stage too.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
+  error "global route: the router printed no final congestion report"
+}
 set congestion $report_dir/route_congestion.rpt
-if {![file exists $congestion]} {
-  set overflow "an unknown number of"
-} else {
+set areas 0
+if {[file exists $congestion]} {
   set report [open $congestion]
   while {[gets $report line] >= 0} {
-    if {[regexp {^violation type:} $line]} { incr overflow }
+    if {[regexp {^violation type:} $line]} { incr areas }
   }
   close $report
 }
-utl::report "Global route: $overflow congested areas in $congestion"
-if {$overflow ne "0" && (![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW))} {
-  error "global route: $overflow congested areas remain, see $congestion"
+utl::report "Global route: overflow $overflow in $areas congested areas"
+if {$overflow != 0 && (![info exists ::env(ROUTE_ALLOW_OVERFLOW)] || !$::env(ROUTE_ALLOW_OVERFLOW))} {
+  error "global route: overflow $overflow remains in $areas areas, see $congestion"
 }
 
 # ---------------------------------------------------------------------------
