@@ -271,6 +271,7 @@ module acic_branch #(
     logic [PHASES-1:0] cycle;
     logic [PHASES-1:0] cycle_next;
     logic [1:0]        sample_index;
+    logic [1:0]        index_next;
     logic              symbol_last;
     logic              word_advance;
     logic              advance_ahead;
@@ -292,22 +293,30 @@ module acic_branch #(
             cycle_next = {cycle[PHASES-2:0], cycle[PHASES-1]};
     end
 
+    always_comb begin
+        index_next = sample_index;
+        if (symbols_go)
+            index_next = 2'd0;
+        else if (symbol_active && cycle[PHASES-1])
+            index_next = (sample_index == 2'd2) ? 2'd0 : sample_index + 2'd1;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             symbol_active <= 1'b0;
             symbol        <= 8'd0;
             sample_index  <= 2'd0;
-        end else if (symbols_go) begin
-            symbol_active <= 1'b1;
-            symbol        <= 8'd0;
-            sample_index  <= 2'd0;
-        end else if (symbol_active) begin
-            if (cycle[PHASES-1]) begin
-                symbol       <= symbol + 8'd1;
-                sample_index <= (sample_index == 2'd2) ? 2'd0 : sample_index + 2'd1;
+        end else begin
+            sample_index <= index_next;
+            if (symbols_go) begin
+                symbol_active <= 1'b1;
+                symbol        <= 8'd0;
+            end else if (symbol_active) begin
+                if (cycle[PHASES-1])
+                    symbol <= symbol + 8'd1;
+                if (symbol_last)
+                    symbol_active <= 1'b0;
             end
-            if (symbol_last)
-                symbol_active <= 1'b0;
         end
     end
 
@@ -377,16 +386,34 @@ module acic_branch #(
     always_ff @(posedge working_clk)
         working <= incoming;
 
-    logic signed [9:0] sample_i;
-    logic signed [9:0] sample_q;
+    // The sample is selected from the working word and index of the next
+    // cycle and registered, so that the multiplies start from flops. Each
+    // dot takes its own copy to keep the fanout low, and the synthesis
+    // script keeps the copies apart.
+    logic                  sample_clk;
+    logic [59:0]           working_next;
+    logic [19:0]           sample_next;
+    logic [DOTS-1:0][19:0] dot_sample;
+
+    assign working_next = word_advance ? incoming : working;
 
     always_comb begin
-        case (sample_index)
-            2'd1:    {sample_q, sample_i} = working[39:20];
-            2'd2:    {sample_q, sample_i} = working[59:40];
-            default: {sample_q, sample_i} = working[19:0];
+        case (index_next)
+            2'd1:    sample_next = working_next[39:20];
+            2'd2:    sample_next = working_next[59:40];
+            default: sample_next = working_next[19:0];
         endcase
     end
+
+    acic_clock_gate u_sample_gate (
+        .clk       (clk),
+        .enable    (word_advance | (symbol_active & cycle[PHASES-1])),
+        .test_mode (test_mode),
+        .gated_clk (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk)
+        dot_sample <= {DOTS{sample_next}};
 
     // -----------------------------------------------------------------------
     // Products x(k) = rI tI(k) + rQ tQ(k)
@@ -421,8 +448,8 @@ module acic_branch #(
                     end
                 end
             end
-            real_part[22*u +: 22]      <= 22'(sample_i * $signed(selected_i));
-            imaginary_part[22*u +: 22] <= 22'(sample_q * $signed(selected_q));
+            real_part[22*u +: 22]      <= 22'($signed(dot_sample[u][9:0]) * $signed(selected_i));
+            imaginary_part[22*u +: 22] <= 22'($signed(dot_sample[u][19:10]) * $signed(selected_q));
         end
     end
 
