@@ -24,11 +24,11 @@ setattr -unset init
 hierarchy -check -top $design
 
 # Each ACS lane has its own copies of the path-metric read selects and of
-# the branch-stage phase, and the branch unit's tap selects and multiplies
-# their own copies of its cycle and sample, to keep the fanout low. Equal
-# registers would be merged. The reader gives registers with a reset as
-# $aldff cells, which must be kept too.
-setattr -set keep 1 w:lane_read_select w:lane_initial_select w:lane_branch_phase w:select_cycle w:dot_sample w:branch_phase w:cycle %u %u %u %u %u %u %ci1 t:\$dff t:\$adff t:\$aldff t:\$dffe t:\$adffe %u %u %u %u %i
+# the branch-stage phase, and the branch unit's multiplies their own copies
+# of its sample, to keep the fanout low. Equal registers would be merged.
+# The reader gives registers with a reset as $aldff cells, which must be
+# kept too.
+setattr -set keep 1 w:lane_read_select w:lane_initial_select w:lane_branch_phase w:dot_sample w:branch_phase w:cycle %u %u %u %u %u %ci1 t:\$dff t:\$adff t:\$aldff t:\$dffe t:\$adffe %u %u %u %u %i
 
 # ---------------------------------------------------------------------------
 # Coarse synthesis, one module per top-level unit

@@ -46,6 +46,8 @@ module acic_branch #(
     logic               pass_q;
     logic [71:0]        tap_i;
     logic [71:0]        tap_q;
+    logic [71:0]        tap_i_next;
+    logic [71:0]        tap_q_next;
 
     acic_clock_gate u_taps_gate (
         .clk       (clk),
@@ -54,14 +56,21 @@ module acic_branch #(
         .gated_clk (taps_clk)
     );
 
-    always_ff @(posedge taps_clk) begin
-        if (pass) begin
-            tap_i <= {taps_i[59:36], 12'd0, taps_i[35:0]};
-            tap_q <= {taps_q[59:36], 12'd0, taps_q[35:0]};
-        end else begin
-            tap_i <= taps_i;
-            tap_q <= taps_q;
+    always_comb begin
+        tap_i_next = tap_i;
+        tap_q_next = tap_q;
+        if (start && pass) begin
+            tap_i_next = {taps_i[59:36], 12'd0, taps_i[35:0]};
+            tap_q_next = {taps_q[59:36], 12'd0, taps_q[35:0]};
+        end else if (start) begin
+            tap_i_next = taps_i;
+            tap_q_next = taps_q;
         end
+    end
+
+    always_ff @(posedge taps_clk) begin
+        tap_i <= tap_i_next;
+        tap_q <= tap_q_next;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -320,19 +329,11 @@ module acic_branch #(
         end
     end
 
-    // The tap selects take their own copies of the cycle, one for every six
-    // select bits, so that no buffer stands between a copy and the
-    // multipliers. The synthesis script keeps the copies apart.
-    logic [4*DOTS-1:0][CYCLES-1:0] select_cycle;
-
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            cycle        <= '0;
-            select_cycle <= '0;
-        end else begin
-            cycle        <= cycle_next;
-            select_cycle <= {4*DOTS{cycle_next[CYCLES-1:0]}};
-        end
+        if (!rst_n)
+            cycle <= '0;
+        else
+            cycle <= cycle_next;
     end
 
     // -----------------------------------------------------------------------
@@ -419,6 +420,36 @@ module acic_branch #(
     // Products x(k) = rI tI(k) + rQ tQ(k)
     // -----------------------------------------------------------------------
 
+    // Each dot's tap is selected by the cycle to come and registered, as
+    // the sample is, so that the multiplies start from flops.
+    logic                  dot_tap_clk;
+    logic [DOTS-1:0][11:0] dot_tap_i;
+    logic [DOTS-1:0][11:0] dot_tap_q;
+
+    acic_clock_gate u_dot_tap_gate (
+        .clk       (clk),
+        .enable    (symbols_go | symbol_active),
+        .test_mode (test_mode),
+        .gated_clk (dot_tap_clk)
+    );
+
+    always_ff @(posedge dot_tap_clk) begin
+        for (int u = 0; u < DOTS; u++) begin
+            logic [11:0] selected_i;
+            logic [11:0] selected_q;
+            selected_i = '0;
+            selected_q = '0;
+            for (int c = 0; c < CYCLES; c++) begin
+                if (c * DOTS + u < 6) begin
+                    selected_i = selected_i | ({12{cycle_next[c]}} & tap_i_next[12*(c*DOTS+u) +: 12]);
+                    selected_q = selected_q | ({12{cycle_next[c]}} & tap_q_next[12*(c*DOTS+u) +: 12]);
+                end
+            end
+            dot_tap_i[u] <= selected_i;
+            dot_tap_q[u] <= selected_q;
+        end
+    end
+
     // The two products of each dot are registered apart and added in the
     // next cycle, because a multiply and two additions exceed the period.
     logic                   parts_clk;
@@ -436,20 +467,8 @@ module acic_branch #(
 
     always_ff @(posedge parts_clk) begin
         for (int u = 0; u < DOTS; u++) begin
-            logic [11:0] selected_i;
-            logic [11:0] selected_q;
-            selected_i = '0;
-            selected_q = '0;
-            for (int c = 0; c < CYCLES; c++) begin
-                if (c * DOTS + u < 6) begin
-                    for (int b = 0; b < 12; b++) begin
-                        selected_i[b] = selected_i[b] | (select_cycle[4*u + b/6][c] & tap_i[12*(c*DOTS+u) + b]);
-                        selected_q[b] = selected_q[b] | (select_cycle[4*u + 2 + b/6][c] & tap_q[12*(c*DOTS+u) + b]);
-                    end
-                end
-            end
-            real_part[22*u +: 22]      <= 22'($signed(dot_sample[u][9:0]) * $signed(selected_i));
-            imaginary_part[22*u +: 22] <= 22'($signed(dot_sample[u][19:10]) * $signed(selected_q));
+            real_part[22*u +: 22]      <= 22'($signed(dot_sample[u][9:0]) * $signed(dot_tap_i[u]));
+            imaginary_part[22*u +: 22] <= 22'($signed(dot_sample[u][19:10]) * $signed(dot_tap_q[u]));
         end
     end
 
