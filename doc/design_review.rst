@@ -119,7 +119,9 @@ placement P14 that followed it (run record R10) showed the faults below.
 Each is given with its fix and the run that covers it. Findings 27 to 29
 change the RTL after freeze. Their commit was read against the
 requirements and this specification by a reviewer new to the change, with
-the result given in run record R10.
+the result given in run record R10. Finding 33, from the placement of R12
+and sign-off run S3, also changes the RTL after freeze, with no change of
+cycle count.
 
 .. table:: Findings from the first routed pass
 
@@ -164,4 +166,13 @@ the result given in run record R10.
    32   The capture registers beside the read pins drive       Moderate  Open. Candidates are a stronger capture flop or a buffer    Sign-off run S3
         their channel to the pair registers at the mouth, up             at the capture, both within the channel fence.
         to 567 fF against the 300 fF limit (S3).
+   33   Setup at the slow corner misses by 1.60 ns at the      Moderate  The sample is selected from the working word and index of   Testbench, all nine runs, burst
+        placement of R12, from ``sample_index[1]`` through               the next cycle and registered, one copy a dot kept apart    2,094 and timeslot 22,339
+        the 3:1 sample select and its fanout (3.35 ns) into              in synthesis. Each dot's tap is selected by the next        cycles; placement of commit
+        the 10 x 12 multiply, whose final adder ripples                  cycle and registered too, because the tap select missed     4130d03
+        through about 30 nand2 stages, to                                by 1.35 ns on the same placement. They replace the
+        ``u_detector.u_branch.real_part[42]``. Sign-off run              ``select_cycle`` copies of finding 28. 64 flops and two
+        S3 missed by 1.870 ns on the same class of path.                 clock gates, no cycles. The products still miss by
+                                                                         0.415 ns at placement, through the tap flops' fanout and
+                                                                         the final adder.
    ===  =====================================================  ========  ==========================================================  ===============================

@@ -358,6 +358,9 @@ binding paths and their budgets at the slow corner follow.
                            the stack through the final select, up to about 800 um along the
                            channel and about 2 ns of wire beyond its mouth, in one cycle.
                            The clients' arithmetic starts from that register.
+   Branch products         The sample and the tap of each product are selected for the
+                           next cycle and registered, so each 10 x 12 multiply runs from
+                           flops to its part register in one cycle, with no select before.
    Burst port registers    The input stream's data and the regenerator's write data reach
                            the port registers at each channel's mouth through one select,
                            in one cycle. From there to the SRAM pins, up to about 800 um
@@ -472,6 +475,10 @@ the registered read data were added after the first routed pass, because
 their paths missed setup at placement (design review, findings 27 to 29).
 With the lane copies that synthesis had merged before (finding 25) they
 bring the netlist to 7,558 flops and the starting utilization to 54.6%.
+The branch unit's registered sample and taps replace its select copies,
+because its products still missed setup at placement (design review,
+finding 33). They bring the netlist to 7,622 flops and the starting
+utilization to 54.9%.
 
 Macros keep the R0 and MX orientations, because their supply pins run
 upright on Metal4 and are crossed by Metal5 straps. The power grid uses
