@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
-source $flow_dir/repair.tcl
 source $flow_dir/antennas.tcl
 
 read_kit
@@ -109,13 +108,13 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 -conges
 
 # Setup is repaired on the global-route estimate, with the slow corner's
 # maximum RC, and again by the ECO stage on the extracted database.
-# ROUTE_SETUP_REPAIR=0 leaves it out for a quick trial.
+# ROUTE_SETUP_REPAIR=0 leaves it out for a quick trial. The repair inserts
+# no buffers: on R12 it strung 412 rebuffer cells in chains, and removing
+# them on the routed nets crashed the router (signal 11 in
+# GlobalRouter::removeNet).
 estimate_parasitics -global_routing
 if {![info exists ::env(ROUTE_SETUP_REPAIR)] || $::env(ROUTE_SETUP_REPAIR)} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5
-  if {[llength [remove_rebuffer_chains]] > 0} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
-  }
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
 }
 repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
 
