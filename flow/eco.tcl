@@ -24,20 +24,18 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 set block      [ord::get_db_block]
-set rcx_rules  $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Extraction at each corner's capacitance, as sign-off scales it, read back
-proc extract_corners {tag} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    set applied 1.0
-    foreach corner $::corners {
-        set scale [dict get $::corner_cap_scale $corner]
-        set factor [expr {$scale / $applied}]
-        adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-        set applied $scale
-        write_spef $::build_dir/eco_${tag}_$corner.spef
-    }
+# Extraction in a session of its own, read back per corner. Extraction
+# orders the wires of the database it runs on into paths with junctions,
+# and the detailed router reads a turn in such a path that ends on a
+# flush wire end (an SRAM or block pin) as a diagonal wire (DRT-1010). So
+# this session never extracts, and its wires stay as the router wrote them.
+proc extract_corners {database tag} {
+    set ::env(EXTRACT_DB)   $database
+    set ::env(EXTRACT_SPEF) $::build_dir/eco_$tag
+    file mkdir $::build_dir/logs
+    exec openroad -no_splash -exit $::flow_dir/extract.tcl > $::build_dir/logs/eco_extract_$tag.log 2>@1
     foreach corner $::corners {
         read_spef -corner $corner $::build_dir/eco_${tag}_$corner.spef
     }
@@ -57,7 +55,7 @@ proc report_eco {tag} {
 # Extracted timing before the change
 # ---------------------------------------------------------------------------
 file delete -force $report_dir/eco_timing.txt
-extract_corners before
+extract_corners $build_dir/5_route.odb before
 report_eco before
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_before.txt
 
@@ -71,7 +69,6 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
-
 
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5
@@ -124,46 +121,21 @@ global_route -end_incremental -allow_congestion -congestion_report_file $report_
 # ---------------------------------------------------------------------------
 set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
 
-# The router can stop on untouched nets into SRAM or block pins with a
-# non-orthogonal wire (DRT-1010, trial T1). Those nets lose their wires and
-# the route runs again once. On T1 the second route stopped on other such
-# nets, so a route that fails again leaves the ECO out: the routed
-# database goes on unchanged, and the report says so.
-proc eco_route {arguments} {
-    for {set attempt 0} {$attempt < 2} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$arguments} message]
-        set messages [utl::teeStringEnd]
-        if {!$failed} {
-            return 1
-        }
-        set nets [lmap {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $messages] {set name}]
-        set nets [lsort -unique $nets]
-        if {[llength $nets] == 0} {
-            error "eco: detailed route failed: $message"
-        }
-        foreach name $nets {
-            set net [[ord::get_db_block] findNet $name]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        utl::warn FLW 3 "ECO: detailed route stopped on [llength $nets] nets with non-orthogonal wires"
-    }
-    return 0
-}
-if {![eco_route $route_arguments]} {
+# A detailed route that fails leaves the ECO out: the routed database goes
+# on unchanged, and the report says so.
+if {[catch {detailed_route {*}$route_arguments} message]} {
     set file [open $report_dir/eco_timing.txt a]
-    puts $file "not applied: the ECO's detailed route stopped twice on non-orthogonal wires (DRT-1010); 5_route.odb goes on unchanged"
+    puts $file "not applied: the ECO's detailed route failed ($message); 5_route.odb goes on unchanged"
     close $file
     file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
     file mtime $build_dir/5_3_eco.odb [clock seconds]
     utl::warn FLW 4 "ECO not applied, the routed database goes on unchanged"
     exit
 }
-# Diodes only: jumpers rewrite routed wires through the global router,
-# which stopped on the routed database (DRT-1010, trial T1). A repair
-# that fails ends the rounds, and any antenna left stops the flow below.
+
+# Diodes only, because jumpers would rewrite routed wires through the
+# global router. A repair that fails ends the rounds, and any antenna left
+# stops the flow below.
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
     set boxes [channel_lift]
@@ -173,9 +145,7 @@ for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
         utl::warn FLW 2 "ECO antenna repair round $round failed: $message"
         break
     }
-    if {![eco_route $route_arguments]} {
-        error "eco: detailed route after antenna repair failed"
-    }
+    detailed_route {*}$route_arguments
     set antenna_nets [check_antennas]
     utl::report "ECO antenna round $round: $antenna_nets nets left"
 }
@@ -183,16 +153,16 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_antennas -report_file $report_dir/eco_antennas.rpt
+write_db $build_dir/5_3_eco.odb
 
 # ---------------------------------------------------------------------------
 # Extracted timing after the change
 # ---------------------------------------------------------------------------
-extract_corners after
+extract_corners $build_dir/5_3_eco.odb after
 report_eco after
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_after.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
 
-write_db $build_dir/5_3_eco.odb
 if {$antenna_nets} {
     error "eco: $antenna_nets antenna nets remain, see $report_dir/eco_antennas.rpt"
 }
