@@ -26,11 +26,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block      [ord::get_db_block]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Extraction in a session of its own, read back per corner. Extraction
-# orders the wires of the database it runs on into paths with junctions,
-# and the detailed router reads a turn in such a path that ends on a
-# flush wire end (an SRAM or block pin) as a diagonal wire (DRT-1010). So
-# this session never extracts, and its wires stay as the router wrote them.
+# Extraction runs in a session of its own, and only its SPEF is read back.
+# Extraction orders the wires of the database it runs on into paths with
+# junctions and drops the router's patch shapes. The detailed router then
+# reads a turn in such a path that ends flush on an SRAM or block pin as a
+# diagonal wire and stops (DRT-1010), so this session never extracts.
 proc extract_corners {database tag} {
     set ::env(EXTRACT_DB)   $database
     set ::env(EXTRACT_SPEF) $::build_dir/eco_$tag
