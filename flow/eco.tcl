@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
+source $flow_dir/antennas.tcl
 
 # ECO_SKIP=1 passes the routed database on unchanged, for a run that has
 # no time for the ECO; the report says so.
@@ -70,8 +71,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Setup is repaired by sizing alone. A swapped or cloned cell, or the
+# driver of a removed buffer, keeps its master and so its wires, which
+# would then end on pins that another net now owns.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
 
 # Unchanged cells stay where they are during legalization.
@@ -138,9 +143,7 @@ if {[catch {detailed_route {*}$route_arguments} message]} {
 # stops the flow below.
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
-    set boxes [channel_lift]
-    set failed [catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only} message]
-    channel_put_back $boxes
+    set failed [catch {repair_channel_antennas -iterations 1 -ratio_margin 10 -diode_only} message]
     if {$failed} {
         utl::warn FLW 2 "ECO antenna repair round $round failed: $message"
         break
