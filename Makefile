@@ -46,7 +46,7 @@ define run_openroad
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
-        ci test-model bench early cases views own-checks signoff
+        ci test-model bench early cases views own-checks check-layout check-current-density signoff
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -194,7 +194,21 @@ views: $(BUILD_DIR)/6_final.odb
 # ---------------------------------------------------------------------------
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 
+# All but the current density, which reads the sign-off command's IR
+# results, need only the final design.
 own-checks: $(FINAL_DB)
+	@status=0; \
+	$(MAKE) check-layout || status=1; \
+	$(MAKE) check-current-density || status=1; \
+	exit $$status
+
+check-current-density: $(FINAL_DB)
+	@mkdir -p $(LOGS)
+	openroad -no_splash -exit -python scripts/current_density.py $(FINAL_DB) build/signoff/$(DESIGN)/ir > $(LOGS)/check_current_density.log 2>&1 \
+	    || { echo "FAIL current density"; tail -n 3 $(LOGS)/check_current_density.log; exit 1; }
+	@tail -n 3 $(LOGS)/check_current_density.log
+
+check-layout: $(FINAL_DB)
 	@mkdir -p $(LOGS)
 	@status=0; \
 	for corner in slow fast; do \
@@ -206,8 +220,6 @@ own-checks: $(FINAL_DB)
 	    || { echo "FAIL hold-buffer share"; status=1; }; \
 	openroad -no_splash -exit -python scripts/utilization.py $(BUILD_DIR)/1_floorplan.odb $(FINAL_DB) > $(LOGS)/check_utilization.log 2>&1 \
 	    || { echo "FAIL utilization"; status=1; }; \
-	openroad -no_splash -exit -python scripts/current_density.py $(FINAL_DB) build/signoff/$(DESIGN)/ir > $(LOGS)/check_current_density.log 2>&1 \
-	    || { echo "FAIL current density"; status=1; }; \
 	for mode in func shift; do \
 	    SDC=constraints/acic_$$mode.sdc DB=$(FINAL_DB) $(OPENROAD) scripts/exceptions.tcl > $(LOGS)/check_exceptions_$$mode.log 2>&1 \
 	        || { echo "FAIL exceptions, $$mode"; status=1; }; \
@@ -228,13 +240,17 @@ own-checks: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 # Sign-off: the whole design from a clean checkout, then every check
 # ---------------------------------------------------------------------------
-# Both the sign-off command and the own checks always run. Only SIGNOFF
-# PASS and every own check passing end without an error.
+# Both the sign-off command and the own checks always run, side by side.
+# Only SIGNOFF PASS and every own check passing end without an error.
 SIGNOFF_LOG := $(LOGS)/signoff.log
+OWN_LOG     := $(LOGS)/own_checks.log
 
 signoff: $(FINAL_DB) views
 	@status=0; \
+	$(MAKE) check-layout > $(OWN_LOG) 2>&1 & own=$$!; \
 	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) check-current-density || status=1; \
+	wait $$own || status=1; \
+	cat $(OWN_LOG); \
 	exit $$status
