@@ -526,11 +526,14 @@ module acic_branch #(
     assign load_desired    = side_desired;
     assign load_interferer = side_interferer;
 
-    // Pair sums x0 + x1 and x0 - x1 of the three taps of one side
-    logic                    pair_clk;
-    logic signed [23:0]      both;
-    logic signed [23:0]      apart;
-    logic signed [22:0]      third;
+    // Sums v(0..3) of the three products of one side. Each is added in
+    // carry-save form and split at bit 7, so that only the upper 17 bits
+    // ripple in this cycle. The carry out of the lower seven bits is added
+    // in the next cycle, and their zero test is kept for the mirror.
+    logic             pair_clk;
+    logic [3:0][16:0] upper;
+    logic [3:0]       lower_carry;
+    logic [3:0]       exact;
 
     acic_clock_gate u_pair_gate (
         .clk       (clk),
@@ -540,30 +543,44 @@ module acic_branch #(
     );
 
     always_ff @(posedge pair_clk) begin
-        logic signed [22:0] x0;
-        logic signed [22:0] x1;
-        x0    = $signed(sums_interferer ? product[69 +: 23] : product[0 +: 23]);
-        x1    = $signed(sums_interferer ? product[92 +: 23] : product[23 +: 23]);
-        third <= $signed(sums_interferer ? product[115 +: 23] : product[46 +: 23]);
-        both  <= 24'(x0) + 24'(x1);
-        apart <= 24'(x0) - 24'(x1);
+        logic [23:0] x0;
+        logic [23:0] x1;
+        logic [23:0] x2;
+        x0 = 24'($signed(sums_interferer ? product[69 +: 23] : product[0 +: 23]));
+        x1 = 24'($signed(sums_interferer ? product[92 +: 23] : product[23 +: 23]));
+        x2 = 24'($signed(sums_interferer ? product[115 +: 23] : product[46 +: 23]));
+        for (int p = 0; p < 4; p++) begin
+            logic [23:0] first;
+            logic [23:0] second;
+            logic [23:0] sum;
+            logic [23:0] majority;
+            logic [23:0] carry;
+            logic [7:0]  lower;
+
+            // -x = ~x + 1, with the first +1 in the free carry bit
+            first    = p[0] ? ~x0 : x0;
+            second   = p[1] ? ~x1 : x1;
+            sum      = x2 ^ first ^ second;
+            majority = (x2 & first) | (x2 & second) | (first & second);
+            carry    = {majority[22:0], p[0]};
+            lower    = 8'(sum[6:0]) + 8'(carry[6:0]) + 8'(p[1]);
+
+            upper[p]       <= sum[23:7] + carry[23:7];
+            lower_carry[p] <= lower[7];
+            exact[p]       <= (lower[6:0] == 7'd0);
+        end
     end
 
     // v(7 - p) = -v(p), so floor(v(7 - p) / 128) = ~floor(v(p) / 128) plus one
     // when the seven dropped bits of v(p) are zero.
-    logic signed [23:0] v [4];
-
-    assign v[0] = 24'(third) + both;
-    assign v[1] = 24'(third) - apart;
-    assign v[2] = 24'(third) + apart;
-    assign v[3] = 24'(third) - both;
-
     always_comb begin
         for (int p = 0; p < 4; p++) begin
+            logic [16:0] high;
             logic [17:0] term;
-            term = 18'(v[p] >>> 7);
+            high = upper[p] + 17'(lower_carry[p]);
+            term = 18'($signed(high));
             term_out[18*p +: 18]     = term;
-            term_out[18*(7-p) +: 18] = ~term + {17'd0, (v[p][6:0] == 7'd0)};
+            term_out[18*(7-p) +: 18] = ~term + {17'd0, exact[p]};
         end
     end
 
