@@ -158,9 +158,9 @@ cycle count.
         back-to-back burst SRAMs abut, once their layouts are            1.8 um breaks NW.b or NW.b1.                                floorplan check
         merged. The sign-off DRC reads the SRAMs as black
         boxes and does not see them.
-   31   With the port registers at the mouths (finding 24),    Moderate  Open. The port nets and the capture nets share each         Global route G9 of R11
-        every port net runs along its channel to its SRAM pin            channel's horizontal tracks; lower adjustments by region
-        beside the capture nets to the pair registers, about             broke the router's capacity count (G8).
+   31   With the port registers at the mouths (finding 24),    Moderate  The pair select and its register stand between the two      Global route of R12, overflow 0
+        every port net runs along its channel to its SRAM pin            captures of their bit inside the channel, so 60 read nets
+        beside the capture nets to the pair registers, about             a channel leave by the mouth instead of 120.
         270 horizontal nets across one cut of a channel, and
         global routing leaves 97 overflow there (R11).
    32   The capture registers beside the read pins drive       Moderate  Open. Candidates are a stronger capture flop or a buffer    Sign-off run S3
@@ -175,4 +175,9 @@ cycle count.
         S3 missed by 1.870 ns on the same class of path.                 clock gates, no cycles. The products still miss by
                                                                          0.415 ns at placement, through the tap flops' fanout and
                                                                          the final adder.
+   34   The register file and the lanes spread over about 900  Moderate  The register file, the lanes, the trellis results, the      Placement of R12 (lanes -0.625
+        x 500 um in R11, and one lane path from branch_sum_q             gates that feed only them and the registers whose loads     ns) and trial T7
+        to difference crossed the logic area three times.                all lie among them share one region at the centre of the
+        Without a region the lanes miss by 1.485 ns at                   logic area above the survivor SRAM during global
+        placement (trial B).                                             placement, sized from their area at 62% density.
    ===  =====================================================  ========  ==========================================================  ===============================
