@@ -119,9 +119,10 @@ placement P14 that followed it (run record R10) showed the faults below.
 Each is given with its fix and the run that covers it. Findings 27 to 29
 change the RTL after freeze. Their commit was read against the
 requirements and this specification by a reviewer new to the change, with
-the result given in run record R10. Finding 33, from the placement of R12
-and sign-off run S3, also changes the RTL after freeze, with no change of
-cycle count.
+the result given in run record R10. Findings 33 and 35, from the placement
+of R12 and of trial T7, also change the RTL after freeze, with no change of
+cycle count. Each was read the same way by a reviewer new to it, with no
+fault found in the RTL (run record R12).
 
 .. table:: Findings from the first routed pass
 
@@ -168,16 +169,23 @@ cycle count.
         to 567 fF against the 300 fF limit (S3).
    33   Setup at the slow corner misses by 1.60 ns at the      Moderate  The sample is selected from the working word and index of   Testbench, all nine runs, burst
         placement of R12, from ``sample_index[1]`` through               the next cycle and registered, one copy a dot kept apart    2,094 and timeslot 22,339
-        the 3:1 sample select and its fanout (3.35 ns) into              in synthesis. Each dot's tap is selected by the next        cycles; placement of commit
-        the 10 x 12 multiply, whose final adder ripples                  cycle and registered too, because the tap select missed     4130d03
-        through about 30 nand2 stages, to                                by 1.35 ns on the same placement. They replace the
+        the 3:1 sample select and its fanout (3.35 ns) into              in synthesis. Each dot's tap is selected by the next cycle  cycles; placement of trial T8
+        the 10 x 12 multiply, whose final adder ripples                  and registered too, because the tap select missed by 1.35   (branch unit -0.345 ns)
+        through about 30 nand2 stages, to                                ns on the same placement. They replace the
         ``u_detector.u_branch.real_part[42]``. Sign-off run              ``select_cycle`` copies of finding 28. 64 flops and two
-        S3 missed by 1.870 ns on the same class of path.                 clock gates, no cycles. The products still miss by
-                                                                         0.415 ns at placement, through the tap flops' fanout and
-                                                                         the final adder.
+        S3 missed by 1.870 ns on the same class of path.                 clock gates, no cycles.
    34   The register file and the lanes spread over about 900  Moderate  The register file, the lanes, the trellis results, the      Placement of R12 (lanes -0.625
         x 500 um in R11, and one lane path from branch_sum_q             gates that feed only them and the registers whose loads     ns) and trial T7
         to difference crossed the logic area three times.                all lie among them share one region at the centre of the
         Without a region the lanes miss by 1.485 ns at                   logic area above the survivor SRAM during global
         placement (trial B).                                             placement, sized from their area at 62% density.
+   35   Setup at the slow corner misses by 1.160 ns at the     Moderate  The pair stage adds the three products of a side in carry-  Testbench, all nine runs, burst
+        placement of trial T7, from                                      save form for each v(p) and splits the add at bit 7. It     2,094 and timeslot 22,339
+        ``u_detector.u_branch.third[1]`` through the 24-bit              registers the upper 17 bits, the carry out of the lower     cycles; placement of trial T9
+        add of v(p), to about 4.7 ns, and the 18-bit mirror              seven bits and their zero test. The term cycle adds the     (register file -0.263 ns)
+        increment to                                                     carry and forms the mirror. 6 flops, no cycles.
+        ``u_detector.u_regfile.next_desired[106]``, at 7.83
+        ns against 6.67 ns. The pair stage ahead of it misses
+        by 0.188 ns on the same placement, so the add cannot
+        simply move there.
    ===  =====================================================  ========  ==========================================================  ===============================

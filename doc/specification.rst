@@ -361,6 +361,11 @@ binding paths and their budgets at the slow corner follow.
    Branch products         The sample and the tap of each product are selected for the
                            next cycle and registered, so each 10 x 12 multiply runs from
                            flops to its part register in one cycle, with no select before.
+   Branch terms            The pair stage adds the three products of a side in carry-save
+                           form and splits each sum at bit 7, so that no add in it is
+                           wider than 17 bits. The term cycle adds the lower carry and
+                           forms the mirror, two 17-bit increments, ahead of the register
+                           file's term registers.
    Burst port registers    The input stream's data and the regenerator's write data reach
                            the port registers at each channel's mouth through one select,
                            in one cycle. From there to the SRAM pins, up to about 800 um
@@ -478,7 +483,11 @@ bring the netlist to 7,558 flops and the starting utilization to 54.6%.
 The branch unit's registered sample and taps replace its select copies,
 because its products still missed setup at placement (design review,
 finding 33). They bring the netlist to 7,622 flops and the starting
-utilization to 54.9%.
+utilization to 54.85%.
+The branch unit's correlation sums are formed in its pair stage, because
+the terms missed setup at placement (design review, finding 35). They
+bring the netlist to 7,628 flops and the starting utilization to 54.97%
+(floorplan of trial T9), which leaves 0.03 points of the two allowed.
 
 Macros keep the R0 and MX orientations, because their supply pins run
 upright on Metal4 and are crossed by Metal5 straps. The power grid uses

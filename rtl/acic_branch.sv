@@ -526,10 +526,8 @@ module acic_branch #(
     assign load_desired    = side_desired;
     assign load_interferer = side_interferer;
 
-    // Sums v(0..3) of the three products of one side. Each is added in
-    // carry-save form and split at bit 7, so that only the upper 17 bits
-    // ripple in this cycle. The carry out of the lower seven bits is added
-    // in the next cycle, and their zero test is kept for the mirror.
+    // Sums v(0..3) of one side's three products, in carry-save form and
+    // split at bit 7. The lower carry is added in the next cycle.
     logic             pair_clk;
     logic [3:0][16:0] upper;
     logic [3:0]       lower_carry;
