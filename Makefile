@@ -211,7 +211,7 @@ check-current-density: $(FINAL_DB)
 check-layout: $(FINAL_DB)
 	@mkdir -p $(LOGS)
 	@status=0; \
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	    CORNER=$$corner DB=$(FINAL_DB) SPEF=$(BUILD_DIR)/$(DESIGN)_$$corner.spef \
 	        $(OPENROAD) scripts/clock_insertion.tcl > $(LOGS)/check_clock_$$corner.log 2>&1 \
 	        || { echo "FAIL clock insertion and skew, $$corner"; status=1; }; \

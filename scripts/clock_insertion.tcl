@@ -1,7 +1,7 @@
 # ===========================================================================
 # clock_insertion.tcl  Clock insertion delay and skew from the corner pins
 # ===========================================================================
-# Run from the project's root, one corner a session:
+# Run from the project's root, one corner a session (slow, typ or fast):
 #   CORNER=slow DB=build/acic/6_final.odb SPEF=build/acic/acic_slow.spef \
 #     openroad -exit scripts/clock_insertion.tcl
 # Without SPEF the parasitics are estimated from placement (a trial tree).
@@ -10,8 +10,14 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner $::env(CORNER)
 set db     $::env(DB)
+if {$corner ni {slow typ fast}} {
+  error "clock_insertion: corner $corner is not slow, typ or fast"
+}
 if {![file exists $db]} {
   error "clock_insertion: $db is missing"
+}
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && ![file exists $::env(SPEF)]} {
+  error "clock_insertion: $::env(SPEF) is missing"
 }
 
 define_corners $corner
