@@ -387,19 +387,29 @@ foreach clock_port {clk cfg_clk} {
     distribute $clock_port $hub $hub_x $hub_y $base_taps horizontal
   }
 
-  # Channels, from the mouth column
+  # Channels, from the mouth column. The buffer at a mouth feeds only its
+  # channel, and a buffer beside it carries the spine on to the next mouth,
+  # so that no spine net enters a channel and each keeps the trunk's rule.
+  # The spine buffer stands east of the mouth buffer, because on the same
+  # spot legalization moved it 310 um away.
+  set mouth_offset 20.0
   set corner [trunk_line $clock_port $root $pin_x $pin_y $mouth_x $base_y vertical]
   set spine $corner
   set spine_y $base_y
+  set feed ""
   foreach channel $channels {
     lassign $channel name bottom top
     if {![dict exists $region_taps $name]} {
       continue
     }
+    if {$feed ne ""} {
+      set spine [add_buffer trunk $clock_port [expr {$mouth_x + $mouth_offset}] $spine_y $feed]
+    }
     set mouth_y [expr {($bottom + $top) / 2.0}]
-    set spine [trunk_line $clock_port $spine $mouth_x $spine_y $mouth_x $mouth_y vertical]
+    set mouth [trunk_line $clock_port $spine $mouth_x $spine_y $mouth_x $mouth_y vertical]
+    set feed  [[[[$mouth getFirstOutput] getInst] findITerm A] getNet]
     set spine_y $mouth_y
-    distribute $clock_port $spine $mouth_x $mouth_y [dict get $region_taps $name] horizontal
+    distribute $clock_port $mouth $mouth_x $mouth_y [dict get $region_taps $name] horizontal
   }
 
   # Logic area
@@ -429,7 +439,11 @@ foreach inst [$block getInsts] {
 }
 puts "Trunk buffers: $buffer_count"
 
-# Double width and spacing on the trunk, which route.tcl keeps
+# Double width and spacing on the trunk nets of the base, the spine and the
+# logic area, which global routing keeps. Trunk nets with a pin in a
+# channel go without, because global routing drops the rule of a net that
+# crosses an edge left with overflow, all of it in the channels, and starts
+# a new round of congestion iterations for each (GRT-0273).
 set rule_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set widths   {}
 set spacings {}
@@ -439,11 +453,27 @@ foreach layer_name $rule_layers {
   lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
+# A buffer at a mouth can be legalized up to the margin into its channel.
+set mouth_margin 30.0
+set ruled      0
+set in_channel 0
 foreach net [$block getNets] {
-  if {[string match *_trunk_* [$net getName]]} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+  if {![string match *_trunk_* [$net getName]]} {
+    continue
   }
+  set regions {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] x y
+    lappend regions [region_of [expr {$x + $mouth_margin}] $y]
+  }
+  if {[llength [lsearch -all -inline -not -regexp $regions {^(base|logic)$}]]} {
+    incr in_channel
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr ruled
 }
+puts "Trunk rule: $ruled nets, $in_channel nets in the channels without it"
 
 # ---------------------------------------------------------------------------
 # Tree
@@ -763,6 +793,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 channel_join
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Rules after balancing
+# ---------------------------------------------------------------------------
+# insert_buffer copies a net's rule to the net it adds, which gave R11 421
+# delay nets with the trunk's rule, so only the trunk keeps it.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![string match *_trunk_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+puts "Trunk rule taken off $stripped added nets"
 
 # ---------------------------------------------------------------------------
 # Constraints after the tree
