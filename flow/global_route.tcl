@@ -46,15 +46,24 @@ foreach {layer adjustment} {Metal2 0.5 Metal3 0.35 Metal4 0.1 Metal5 0.1} {
 }
 
 pin_access
-# No net keeps a non-default rule. Global routing drops such rules one net
-# at a time where it meets congestion, each time with a new round of
-# congestion iterations (GRT-0273), which took 28 minutes in R11 for 15 of
-# the trunk's nets, so the trunk's double width and spacing go too.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+# Only the trunk nets outside the channels keep a non-default rule, the one
+# the clock stage gave them. Global routing drops a rule one net at a time
+# where the net crosses overflow, each time with a new round of congestion
+# iterations (GRT-0273), which took 28 minutes in R11 for 15 nets that ran
+# into the channels, so any other rule goes here.
+set ruled 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  if {[$rule getName] eq "clock_trunk"} {
+    incr ruled
+  } else {
     $net setNonDefaultRule NULL
   }
 }
+utl::report "Global route: $ruled nets keep the clock_trunk rule"
 
 file delete -force $report_dir/route_congestion.rpt
 utl::teeStringBegin
@@ -64,6 +73,7 @@ global_route \
   -congestion_report_file  $report_dir/route_congestion.rpt \
   -verbose
 set messages [utl::teeStringEnd]
+utl::report "Global route: [regexp -all {GRT-0273} $messages] nets lost their rule to congestion"
 
 # Detailed routing starts only without overflow, so the stage stops here
 # at once when the first route leaves any. The figure is the total of the
