@@ -128,27 +128,34 @@ set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
 
 # A detailed route that fails leaves the ECO out: the routed database goes
 # on unchanged, and the report says so.
-if {[catch {detailed_route {*}$route_arguments} message]} {
-    set file [open $report_dir/eco_timing.txt a]
+proc eco_left_out {message} {
+    set file [open $::report_dir/eco_timing.txt a]
     puts $file "not applied: the ECO's detailed route failed ($message); 5_route.odb goes on unchanged"
     close $file
-    file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
-    file mtime $build_dir/5_3_eco.odb [clock seconds]
+    file copy -force $::build_dir/5_route.odb $::build_dir/5_3_eco.odb
+    file mtime $::build_dir/5_3_eco.odb [clock seconds]
     utl::warn FLW 4 "ECO not applied, the routed database goes on unchanged"
     exit
+}
+if {[catch {detailed_route {*}$route_arguments} message]} {
+    eco_left_out $message
 }
 
 # Diodes only, because jumpers would rewrite routed wires through the
 # global router. A repair that fails ends the rounds, and any antenna left
-# stops the flow below.
+# stops the flow below. The repair's own global route must be allowed the
+# congestion that the routed design shows it, or the detailed router
+# refuses its guides (DRT-0352 in R12's ECO).
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
-    set failed [catch {repair_channel_antennas -iterations 1 -ratio_margin 10 -diode_only} message]
+    set failed [catch {repair_channel_antennas -iterations 1 -ratio_margin 10 -diode_only -allow_congestion} message]
     if {$failed} {
         utl::warn FLW 2 "ECO antenna repair round $round failed: $message"
         break
     }
-    detailed_route {*}$route_arguments
+    if {[catch {detailed_route {*}$route_arguments} message]} {
+        eco_left_out $message
+    }
     set antenna_nets [check_antennas]
     utl::report "ECO antenna round $round: $antenna_nets nets left"
 }
