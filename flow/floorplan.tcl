@@ -173,11 +173,17 @@ if {$north_rest > 0} {
 }
 
 # Each channel is a fence for the registers and buffers of its macro pair.
+# Its edges snap inward to whole sites and rows: a fence that splits a site
+# or a row let R12's legalization leave cells across its edge, members and
+# others alike.
 set channel_boxes {}
+set fence_right [expr {$core_left + floor(($stack_right - $core_left) / $site_width + 1e-6) * $site_width}]
 foreach name {A B C} {upper lower} {0 1 2 3 4 5} {
-    set top    [expr {[[[lindex $stack $upper] getBBox] yMin] / double($micron)}]
-    set bottom [expr {[[[lindex $stack $lower] getBBox] yMax] / double($micron)}]
-    lappend channel_boxes [list $name $core_left [expr {$bottom + $macro_halo}] $stack_right [expr {$top - $macro_halo}]]
+    set top    [expr {[[[lindex $stack $upper] getBBox] yMin] / double($micron) - $macro_halo}]
+    set bottom [expr {[[[lindex $stack $lower] getBBox] yMax] / double($micron) + $macro_halo}]
+    set top    [expr {$core_bottom + floor(($top - $core_bottom) / $row_height + 1e-6) * $row_height}]
+    set bottom [expr {$core_bottom + ceil(($bottom - $core_bottom) / $row_height - 1e-6) * $row_height}]
+    lappend channel_boxes [list $name $core_left $bottom $fence_right $top]
 }
 channel_create $channel_boxes
 foreach name {A B C} {
