@@ -51,7 +51,9 @@ quiet cycles in which any unexpected beat fails.
 The workload run of the sign-off command's bench check (bench run
 B-fanout, commit e0e6bdf, with the five-cycle read and the select copies)
 gave ``burst_cycles`` 2,094 and ``timeslot_cycles`` 22,339, against 3,000
-and 36,000. With the burst memory's port registers alone (commit 0a0f404)
+and 36,000. The CI check of commit bbb1058, with the branch unit's
+registered operands and pair-stage sums (design review, findings 33 and
+35), gave the same figures. With the burst memory's port registers alone (commit 0a0f404)
 they were 2,090 and 22,295, and before that change (commit 371f065) 2,088
 and 22,271.
 
@@ -66,14 +68,16 @@ scratch copy, but no committed check covers the eight-lane margin.
 
 The sign-off command's coverage check over all runs (bench run B-fanout,
 commit e0e6bdf) gave 99.75% of lines (1,594 of 1,598) and 99.31% of
-branches (575 of 579); at commit 0a0f404 it gave 99.6% and 99.1%. The
+branches (575 of 579), and the CI check of commit bbb1058 99.75% and
+99.32%; at commit 0a0f404 it gave 99.6% and 99.1%. The
 lines not reached are the ``test_mode`` bypass of the reset synchronizer,
 the unreachable default arms of three state machines and one arm in the
 output unit.
 
 Its mutant check caught 28 of 30 mutants over all modules and 19 of 20 in
-control logic at commits 0a0f404 and e0e6bdf. Three mutants survive in the draw, and each
-was examined.
+control logic at commits 0a0f404 and e0e6bdf, and in the CI check of
+commit bbb1058. Three mutants survive in the draw, the same three in each,
+and each was examined.
 
 .. table:: Surviving mutants
 

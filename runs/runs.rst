@@ -52,6 +52,23 @@ area reported by ``report_design_area``, SRAMs included.
    D2    5202c20   R11 detailed route of G9             Route         .           .          .           .           0      .
    S3    b7a9e4f   R11 sign-off run of make signoff     Sign-off      -3.375      -151.6     +0.023      .           0      1,612,701
    S4    cb35d01   S3 again with --record               Sign-off      -3.375      -151.6     +0.023      .           0      1,612,701
+   P16   39fb848   Trial B: channel pair selects        Placement     -1.594      -172.3     -0.642      .           .      .
+   P17   0434c07   R12: loop region, by wire length     Placement     -1.597      -171.0     -0.642      .           .      .
+   C5    0434c07   R12 clock stage                      Clock tree    -1.693      .          .           .           .      .
+   G10   0434c07   R12, gate without congestion file    Global route  stopped     .          .           0           .      .
+   G11   001fc06   R12, repair with buffers             Global route  crashed     .          .           0           .      .
+   G12   1aa97f6   R12, repair by sizing                Global route  -2.29       -412.5     +0.03       0           .      .
+   D3    1aa97f6   R12 detailed route of G12            Route         .           .          .           .           0      .
+   E2    6babc9f   R12 ECO, stopped in placement check  ECO           -1.642      -172.5     -0.036      .           0      .
+   P19   9be2605   T7: region takes results, feeders    Placement     -1.160      -122.5     -0.642      .           .      .
+   P20   27c842d   T8: registered branch operands       Placement     -0.884      -45.8      -0.642      .           .      .
+   C6    27c842d   T8 clock stage                       Clock tree    -0.927      .          .           .           .      .
+   P21   ab40887   T9: branch sums in the pair stage    Placement     -0.265      -18.9      -0.642      .           .      1,510,453
+   C7    ab40887   T9 clock stage                       Clock tree    -0.402      -11.5      +0.02       .           .      .
+   G13   1aa97f6   T9 global route                      Global route  -1.27       -206.8     +0.01       0           .      .
+   C9    a9dce82   T9 with the trunk rule, clock stage  Clock tree    -0.45       -13.1      +0.02       .           .      .
+   G14   bbb1058   T9 with the trunk rule, route        Global route  -1.27       -194.1     +0.03       0           .      .
+   E1    1cc0021   R13: ECO with extraction apart       ECO           -3.371      -192.9     +0.031      .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -67,7 +84,15 @@ final database. A dot marks a figure that the stage does not produce or that
 the run did not reach. Placement and clock-tree runs from P14 on estimate
 wires at maximum RC at the slow corner, so their figures read lower than
 those before them on the same netlist (R10). G6 ran on T1's clock stage of
-P13 and D2 to S3 form R11, whose make overrides R11 gives.
+P13 and D2 to S3 form R11, whose make overrides R11 gives. P17 to E2
+form R12, built by ``make signoff`` from a clean clone with no override;
+its stages ran at the commits named, as R12 gives, and E2's figures are
+the ECO's own extraction of R12's routed database before its repair, with
+hold at the fast corner. P16 and the T-trials
+ran at three or four threads in build folders of their own (R12, R14), and
+the WNS of C5 to C7 comes from ``scripts/slack_classes.tcl`` on the stage's
+database, the TNS and hold of C7 and C9 from the stage's own report. E1 ran the ECO stage alone on R11's routed
+database, and its hold figure is at the fast corner (R13).
 
 2. Records
 ==========
@@ -83,3 +108,6 @@ P13 and D2 to S3 form R11, whose make overrides R11 gives.
 - R09, First routed pass and whole sign-off run
 - R10, Trials after the first routed pass
 - R11, Rebuild from a clean checkout and sign-off run S3
+- R12, Loop region, channel pair selects and trials
+- R13, ECO detailed route after extraction
+- R14, Trunk rule kept through global routing
