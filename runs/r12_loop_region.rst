@@ -202,7 +202,9 @@ the fences now snap inward to whole sites and rows (commit 41324b8), and
 a diode now belongs to the fence it stands in (commit 32ac30a). A diode
 that the repair places across an edge with the fences lifted can still
 stand there: moving the two diodes of R12 by up to 30 sites found a free
-place for one of them only, so that part is open. No ECO database, no
+place for one of them only, so that part is open. CI's placement of a
+clean clone with the snapped fences (P22, eight threads) passed all 727
+floorplan checks and read -0.506 ns, TNS -17.5 ns. No ECO database, no
 final database and no sign-off run were made on R12 in this round.
 
 Routed database
