@@ -190,6 +190,15 @@ foreach name {A B C} {
     utl::report "Channel $name: [llength [[$block findGroup channel_$name] getInsts]] cells in its fence"
 }
 
+# The first site east of each fence is blocked, so that no cell can stand
+# across the fence's edge. Antenna repair legalizes its diodes with the
+# fences lifted, and in R12 two of them were left across fence A's edge.
+foreach box $channel_boxes {
+    lassign $box name x_min y_min x_max y_max
+    odb::dbBlockage_create $block [expr {round($x_max * $micron)}] [expr {round($y_min * $micron)}] \
+        [expr {round(($x_max + $site_width) * $micron)}] [expr {round($y_max * $micron)}]
+}
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
