@@ -259,7 +259,9 @@ channel. Resets, scan enable, test mode
 and scan links that reach several channels enter each channel through a
 buffer of its own at the mouth. No signal net therefore joins two channels,
 and every net of a channel leaves it at its east mouth, because the SRAMs
-block Metal2 to Metal4 between the channels. The floorplan check tests
+block Metal2 to Metal4 between the channels. The fences' edges lie on whole
+sites and rows, and the first site east of each fence is blocked, so that
+no cell stands across a fence's edge. The floorplan check tests
 both at placement and on the final database.
 
 4.2 Coefficient memory

@@ -201,8 +201,10 @@ The fence edge split a site, and its north and south edges split rows, so
 the fences now snap inward to whole sites and rows (commit 41324b8), and
 a diode now belongs to the fence it stands in (commit 32ac30a). A diode
 that the repair places across an edge with the fences lifted can still
-stand there: moving the two diodes of R12 by up to 30 sites found a free
-place for one of them only, so that part is open. CI's placement of a
+stand there, and moving the two diodes of R12 by up to 30 sites found a
+free place for one of them only. The first site east of each fence is
+therefore blocked (commit 34e83bf), since a cell across the edge must use
+it; this has not yet been through antenna repair on a routed build. CI's placement of a
 clean clone with the snapped fences (P22, eight threads) passed all 727
 floorplan checks and read -0.506 ns, TNS -17.5 ns. No ECO database, no
 final database and no sign-off run were made on R12 in this round.
