@@ -69,6 +69,7 @@ area reported by ``report_design_area``, SRAMs included.
    C9    a9dce82   T9 with the trunk rule, clock stage  Clock tree    -0.45       -13.1      +0.02       .           .      .
    G14   bbb1058   T9 with the trunk rule, route        Global route  -1.27       -194.1     +0.03       0           .      .
    P22   41324b8   CI placement, fences on the grid     Placement     -0.506      -17.5      -0.642      .           .      .
+   P23   34e83bf   CI placement, fence edges blocked    Placement     -0.451      -20.7      -0.642      .           .      .
    E1    1cc0021   R13: ECO with extraction apart       ECO           -3.371      -192.9     +0.031      .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
@@ -95,7 +96,8 @@ the WNS of C5 to C7 comes from ``scripts/slack_classes.tcl`` on the stage's
 database, the TNS and hold of C7 and C9 from the stage's own report.
 P22 is the placement of CI's check of a clean clone at eight threads; it
 differs from P21 by the snapped fences and by the thread count, at which
-alone runs repeat exactly. E1 ran the ECO stage alone on R11's routed
+alone runs repeat exactly, and P23 is CI's placement once the first site
+beyond each fence is blocked. E1 ran the ECO stage alone on R11's routed
 database, and its hold figure is at the fast corner (R13).
 
 2. Records

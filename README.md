@@ -70,10 +70,11 @@ with no override, on the RTL of R11. Global routing ended at zero
 overflow, detailed routing without violations and with no antenna left,
 and the flow's own extraction reads -1.642 ns of setup at the slow corner
 (TNS -172.5 ns), against -3.472 ns on R11 at the same extraction. Its ECO
-stage stopped in its final placement check on two cells in the wrong
-region, after antenna diodes had joined a channel by their net while
-standing outside it; the fix came too late to run the sign-off command on
-R12 in this round. At the slow corner the clock skew of the routed R12
+stage stopped in its final placement check on two antenna diodes that
+detailed routing's antenna rounds had left across channel A's fence edge,
+and the fixes (fences on the site and row grid, the first site beyond
+each fence blocked) came too late to run the sign-off command on R12 in
+this round. At the slow corner the clock skew of the routed R12
 is 0.627 ns, from the burst SRAMs' clock pins, which lead by design, to
 the channel B port registers; insertion (2.593 ns) passes.
 
