@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
 source $flow_dir/antennas.tcl
+source $flow_dir/skew.tcl
 
 # ECO_SKIP=1 passes the routed database on unchanged, for a run that has
 # no time for the ECO; the report says so.
@@ -75,6 +76,7 @@ global_route -start_incremental
 # driver of a removed buffer, keeps its master and so its wires, which
 # would then end on pins that another net now owns.
 repair_design -slew_margin 5 -cap_margin 5
+delay_capture_clocks
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
@@ -120,6 +122,24 @@ foreach net [dict values $touched_nets] {
 }
 utl::report "ECO: [dict size $touched_nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+
+# The detailed route below reroutes trunk nets beside the changes, and
+# given the trunk rule on Metal1 and Metal2 it widens their pin access.
+# Extraction then left 32 trunk drivers apart from their wires in R15, and
+# the views stopped on them. The first route used the rule on Metal3 and
+# Metal4 alone, so the rule's two lowest layers take the layers' own width
+# and spacing here.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule ne "NULL"} {
+    foreach layer_name {Metal1 Metal2} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set layer_rule [$trunk_rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            $layer_rule setWidth   [$layer getWidth]
+            $layer_rule setSpacing [$layer getSpacing]
+        }
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Detailed route, antennas and fill
