@@ -29,7 +29,7 @@ PLACE_INPUTS      = flow/place.tcl flow/scan.tcl flow/channels.tcl flow/repair.t
 CTS_INPUTS        = flow/cts.tcl flow/channels.tcl flow/repair.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/3_place.odb
 GROUTE_INPUTS     = flow/global_route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS      = flow/route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
-ECO_INPUTS        = flow/eco.tcl flow/skew.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
+ECO_INPUTS        = flow/eco.tcl flow/skew.tcl flow/opens.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
 FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco.odb
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when

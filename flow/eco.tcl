@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
 source $flow_dir/antennas.tcl
 source $flow_dir/skew.tcl
+source $flow_dir/opens.tcl
 
 # ECO_SKIP=1 passes the routed database on unchanged, for a run that has
 # no time for the ECO; the report says so.
@@ -54,10 +55,36 @@ proc report_eco {tag} {
 }
 
 # ---------------------------------------------------------------------------
+# Trunk without its rule
+# ---------------------------------------------------------------------------
+# The detailed router's ECO passes reroute trunk nets beside the changes,
+# and on nets of the clock_trunk rule they left 32 nets open and stubs
+# under the minimum area on Metal3 to Metal5 (sign-off run S5 on R15). The
+# trunk therefore gives up its rule and is routed again, ahead of the
+# extraction that the ECO works from.
+set ruled_nets {}
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend ruled_nets $net
+    }
+}
+global_route -start_incremental
+foreach net $ruled_nets {
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
+utl::report "ECO: [llength $ruled_nets] trunk nets routed again without their rule"
+write_db $build_dir/5_2_eco_trunk.odb
+
+# ---------------------------------------------------------------------------
 # Extracted timing before the change
 # ---------------------------------------------------------------------------
 file delete -force $report_dir/eco_timing.txt
-extract_corners $build_dir/5_route.odb before
+extract_corners $build_dir/5_2_eco_trunk.odb before
 report_eco before
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_before.txt
 
@@ -123,24 +150,6 @@ foreach net [dict values $touched_nets] {
 utl::report "ECO: [dict size $touched_nets] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# The detailed route below reroutes trunk nets beside the changes, and
-# given the trunk rule on Metal1 and Metal2 it widens their pin access.
-# Extraction then left 32 trunk drivers apart from their wires in R15, and
-# the views stopped on them. The first route used the rule on Metal3 and
-# Metal4 alone, so the rule's two lowest layers take the layers' own width
-# and spacing here.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-if {$trunk_rule ne "NULL"} {
-    foreach layer_name {Metal1 Metal2} {
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        set layer_rule [$trunk_rule getLayerRule $layer]
-        if {$layer_rule ne "NULL"} {
-            $layer_rule setWidth   [$layer getWidth]
-            $layer_rule setSpacing [$layer getSpacing]
-        }
-    }
-}
-
 # ---------------------------------------------------------------------------
 # Detailed route, antennas and fill
 # ---------------------------------------------------------------------------
@@ -179,6 +188,8 @@ for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
     set antenna_nets [check_antennas]
     utl::report "ECO antenna round $round: $antenna_nets nets left"
 }
+reroute_split_nets $route_arguments
+set antenna_nets [check_antennas]
 filler_placement $fill_cells
 global_connect
 check_placement
