@@ -48,6 +48,7 @@ set clock_names {
     {\.u_macro_clock_buffer_\d+$}
     {^(cfg_)?clk_(gate_)?tap_buffer_\d+$}
     {^clock_delay_buffer_\d+$}
+    {^clock_skew_buffer_\d+$}
     {\.u_cell_part\d+$}
 }
 
