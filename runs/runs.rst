@@ -71,6 +71,21 @@ area reported by ``report_design_area``, SRAMs included.
    P22   41324b8   CI placement, fences on the grid     Placement     -0.506      -17.5      -0.642      .           .      .
    P23   34e83bf   CI placement, fence edges blocked    Placement     -0.451      -20.7      -0.642      .           .      .
    E1    1cc0021   R13: ECO with extraction apart       ECO           -3.371      -192.9     +0.031      .           0      .
+   P24   3367fb3   R15: make signoff of main            Placement     -0.451      -20.7      -0.642      .           .      .
+   C10   3367fb3   R15 clock stage                      Clock tree    -0.516      -7.0       +0.030      .           .      .
+   G15   3367fb3   R15 global route                     Global route  -1.11       -137.9     +0.03       0           .      .
+   D4    3367fb3   R15 detailed route of G15            Route         .           .          .           .           0      .
+   E3    3367fb3   R15 ECO; views stopped on trunk      ECO           -0.493      -9.09      -0.060      .           0      .
+   E4    1e9dfcd   Late capture clocks on R15, no fix   ECO           -0.333      -1.7       .           .           .      .
+   P25   3367fb3   T10: select and CFAR sum RTL         Placement     -0.369      -13.8      -0.642      .           .      .
+   C11   3367fb3   T10 clock stage                      Clock tree    -0.515      -5.3       +0.031      .           .      .
+   G16   3367fb3   T10 global route                     Global route  -1.327      -145.3     +0.03       0           .      .
+   P26   3367fb3   ABC map -D 5000                      Placement     -0.401      -25.5      -0.642      .           .      .
+   S5    3367fb3   R15 sign-off run, open trunk         Sign-off      -0.752      -4.696     -0.015      .           73     .
+   E5    1e9dfcd   R16 ECO, trunk rule off Metal1-2     ECO           -0.848      -6.16      -0.038      .           0      .
+   E6    e2e9a0a   R17 ECO, trunk routed again          ECO           -0.902      -7.33      -0.033      .           0      .
+   S6    e2e9a0a   R17 sign-off run of make signoff     Sign-off      -0.699      -4.535     +0.018      .           12     .
+   S7    e2e9a0a   S6 again with --record               Sign-off      -0.699      -4.535     +0.018      .           12     .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -100,6 +115,22 @@ alone runs repeat exactly, and P23 is CI's placement once the first site
 beyond each fence is blocked. E1 ran the ECO stage alone on R11's routed
 database, and its hold figure is at the fast corner (R13).
 
+P24 to E3 form R15, built by ``make signoff`` from a clean clone of
+3367fb3 with no override at eight threads. E3's figures are the ECO's own
+extraction of R15's routed database before its repair, with hold at the
+fast corner. E4 ran the ECO of 1e9dfcd, less its change to the trunk
+rule, on R15's routed database at four threads, and its figures are those
+of the ECO's repair before its detailed route. P25 to G16 form trial T10,
+the RTL of 3367fb3 with two changes (branch select registers and split
+CFAR sums) at three threads, and P26 the RTL of 3367fb3 with ABC mapping
+to a delay target of 5 ns, at four threads (R15). S5 is the sign-off
+command's whole run on R15's final database, whose trunk the ECO had left
+open. E5 and E6 are the ECO stages of R16 and R17, which went on from
+R15's routed database at the commits named, and their figures are the
+ECO's own extraction after its change. S6 and S7 are the sign-off
+command's runs on R17. The DRC column of S5 to S7 is the sign-off DRC
+count.
+
 2. Records
 ==========
 
@@ -117,3 +148,4 @@ database, and its hold figure is at the fast corner (R13).
 - R12, Loop region, channel pair selects and trials
 - R13, ECO detailed route after extraction
 - R14, Trunk rule kept through global routing
+- R15, Build of main, the ECO's trunk wires and late capture clocks

@@ -3,16 +3,16 @@ acic,bench_burst_cycles,2094
 acic,bench_timeslot_cycles,22339
 acic,bench_traffic_end_ns,440201
 acic,bench_traffic_start_ns,19885
-acic,cell_area_um2,954641
+acic,cell_area_um2,958564
 acic,core_area_um2,2.61025e+06
 acic,die_area_um2,2.68609e+06
 acic,die_aspect,1.50013
 acic,excepted_endpoints,0
 acic,exceptions,5
-acic,hold_slack_ns,0.022781
+acic,hold_slack_ns,0.018445
 acic,period_ns,7.3
-acic,power_mw,42.451
-acic,setup_slack_ns,-3.375
-acic,synth_cells,38384
-acic,timed_endpoints,32873
-acic,wire_length_um,3.62546e+06
+acic,power_mw,41.5886
+acic,setup_slack_ns,-0.699039
+acic,synth_cells,38921
+acic,timed_endpoints,33121
+acic,wire_length_um,3.39632e+06

@@ -10,83 +10,75 @@ a second trellis. The block is hardened as one flat IHP SG13G2 level named
 
 ![Placed acic by unit](runs/acic_placement.png)
 
-The picture shows the placement of trial T9, the RTL and flow of this
-commit through placement, drawn from its database by
+The picture shows the placement of R15, the RTL and flow of this commit
+through placement, drawn from its database by
 `scripts/placement_picture.py` with the cells coloured by unit: the burst
 SRAM stack on the west with its three channel fences, the coefficient
 SRAM on the north edge, the survivor SRAM on the south edge, and the
 register file and ACS lanes in their region at the centre of the logic
-area. The routed layout of run R11 is `runs/acic_layout.png`; R12 was
-routed but not finished to GDS.
+area. The routed layout of R17 is `runs/acic_layout.png`.
 
 ## Targets and results
 
-The table below compares the specification's targets with the latest
-measured figures. Each figure names the run that gave it, and the runs are
-described in `runs/`. R12 was built by `make signoff` from a clean clone,
-with no override, from the RTL before design review findings 33 and 35
-(commit e0e6bdf's RTL) and the flow of commits 0434c07 to 6babc9f (R12
-gives each stage's commit). It was routed, and its ECO stage stopped in
-its final placement check, so no sign-off run was made on it. Its timing
-and electrical figures below come from the flow's own extraction of the
-routed database, read with the sign-off limits, and are not sign-off
-figures. The rows that only the sign-off command measures still give run
-S3, on R11. The bench, coverage and mutant figures are those of the RTL of
-this commit.
+The table below compares the specification's targets with the figures of
+R17 and its sign-off run S6. R17 is R15's build, made by `make signoff`
+from a clean clone of commit 3367fb3 with no override, carried on from
+its routed database by `make signoff` at commit e2e9a0a, whose ECO stage
+differs from R15's. The stages up to detailed routing were not run again,
+because their inputs are the same by content at both commits. The flow of
+this commit is that of R17, and its RTL that of R15. The runs are
+described in `runs/` (R15 gives R15, R16 and R17).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst cycles, four lanes | at most 3,000 | 2,094 | CI check of commit bbb1058 |
-| Timeslot cycles | at most 36,000 | 22,339 | CI check of commit bbb1058 |
-| Bit-exact against the model | all runs | 9 of 9 runs pass | CI check of commit bbb1058 |
-| Line and branch coverage | 90% | 99.75% and 99.32% | CI check of commit bbb1058 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | CI check of commit bbb1058 |
+| Burst cycles, four lanes | at most 3,000 | 2,094 | sign-off run S6 |
+| Timeslot cycles | at most 36,000 | 22,339 | sign-off run S6 |
+| Bit-exact against the model | all runs | 9 of 9 runs pass | sign-off run S6 |
+| Line and branch coverage | 90% | 99.75% and 99.32% | sign-off run S6 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off run S6 |
 | Lanes | 2 to 8, lowest that meets the bounds | 4 (two lanes: 3,278 burst cycles at commit 1705e0e) | R01 |
-| Standard cells | planned about 31,000 as placed | 38,901 synthesized (T9); R12: 38,364 synthesized, 50,638 in the routed database (2,691 ties, 5,084 repair buffers, 3,557 clock-tree cells, 687 hold cells, 237 diodes) | T9, R12 |
-| Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | R12 |
-| Starting utilization | 53% within two points | 54.97% (T9); R12 54.63%, routed 61.66% | own check |
-| Global-route overflow | none before detailed routing | 0 | R12, T9 |
-| Setup, func, slow / fast | met | -1.642 ns (318 endpoints, TNS -172.5 ns) / +2.341 ns | flow's extraction, R12 routed |
-| Setup, shift | met | +15.373 ns at the slow corner | sign-off run S3 (R11) |
-| Hold, slow / fast | met | +0.092 / -0.036 ns before the ECO's hold repair | flow's extraction, R12 routed |
-| Clock insertion, slow / typ / fast | at most 2.7 ns | 2.593 / 1.632 / 1.071 ns | own check on R12 routed, flow's extraction |
-| Clock skew, slow / typ / fast | within 0.6 ns | 0.627 / 0.374 / 0.208 ns | own check on R12 routed, flow's extraction |
-| Hold buffers | under 8% of cell area | 1.18% (687 cells) | own check on R12 routed |
-| Slew, capacitance and fanout | within limits | 6 pins over slew (worst 3.47 ns against 2.51 ns), none over capacitance, 15 over the fanout of 8, slow corner, before the ECO's repair | flow's extraction, R12 routed |
-| Antennas | none | none after two rounds (39, 5, 0 nets) | detailed route, R12 |
-| DRC | clean | clean (SRAMs as black boxes, density not checked); R12's detailed route ended with 0 violations | sign-off run S3 (R11) |
-| Merged SRAM stack DRC | clean | clean at the stack (16 markers inside the SRAMs, as in the kit layout alone) | own check, R11 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off run S3 (R11) |
-| Static IR drop, VDD / VSS | within 3% | 0.092% / 0.110% | sign-off run S3 (R11) |
-| Power at the workload | reported | 42.5 mW (typical corner) | sign-off run S3 (R11) |
-| DC current density | within the technology LEF | within limits, worst Metal1 at 21.8% | own check, R11 |
-| Equivalence, gate-level simulation | pass | pass | sign-off run S3 (R11) |
+| Standard cells | planned about 31,000 as placed | 38,901 synthesized; 51,491 in the final database without fill (38,911 logic, 2,776 ties, 5,158 repair buffers, 3,660 clock-tree cells of which 127 are the ECO's late-clock buffers, 738 hold cells, 240 diodes, 8 scan output buffers) | R15, R17 |
+| Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | R17 |
+| Starting utilization | 53% within two points | 54.97%, final 61.93% | own check, R17 |
+| Global-route overflow | none before detailed routing | 0 | R15 (G15) |
+| Setup, func, slow / typ / fast | met | -0.699 ns (9 endpoints, TNS -4.535 ns) / +1.608 ns / +2.349 ns | sign-off run S6 |
+| Setup, shift, slow | met | +16.187 ns | sign-off run S6 |
+| Hold, func, slow / typ / fast | met | +0.142 / +0.086 / +0.018 ns (shift the same) | sign-off run S6 |
+| Clock insertion, slow / typ / fast | at most 2.7 ns | 2.642 / 1.687 / 1.129 ns | own check, R17 |
+| Clock skew, slow / typ / fast | within 0.6 ns | 0.672 / 0.411 / 0.249 ns | own check, R17 |
+| Hold buffers | under 8% of cell area | 1.26% (738 cells) | own check, R17 |
+| Slew, capacitance and fanout | within limits | 4 pins over slew (worst 2.548 ns against 2.507 ns) and 1 over capacitance (307.7 fF against 300 fF), slow corner; fanout met | sign-off run S6 |
+| Antennas | none | none | sign-off run S6 |
+| Routing and parasitics | no open, no unannotated net | none | sign-off run S6 |
+| DRC | clean | 12 pSD.b markers at the east edge of channel fence A (SRAMs as black boxes, density not checked) | sign-off run S6 |
+| Merged SRAM stack DRC | clean | clean at the stack (16 markers inside the SRAMs, as in the kit layout alone) | own check, R17 |
+| LVS | clean | clean (SRAMs as black boxes) | sign-off run S6 |
+| Static IR drop, VDD / VSS | within 3% | 0.100% / 0.092% | sign-off run S6 |
+| Power at the workload | reported | 41.6 mW (typical corner) | sign-off run S6 |
+| DC current density | within the technology LEF | within limits, worst Metal1 at 33.8% | own check, R17 |
+| Equivalence with the synthesized netlist, gate-level simulation | pass | pass | sign-off run S6 |
+| Final netlist against the RTL | pass | pass (110 of 25,124 compare points on random cycles) | sign-off run S6 |
 
 ## Status
 
-The design is not signed off, and no sign-off run was made this round.
-R12 rebuilt the whole design with `make signoff` from a clean clone and
-with no override, on the RTL of R11. Global routing ended at zero
-overflow, detailed routing without violations and with no antenna left,
-and the flow's own extraction reads -1.642 ns of setup at the slow corner
-(TNS -172.5 ns), against -3.472 ns on R11 at the same extraction. Its ECO
-stage stopped in its final placement check on two antenna diodes that
-detailed routing's antenna rounds had left across channel A's fence edge,
-and the fixes (fences on the site and row grid, the first site beyond
-each fence blocked) came too late to run the sign-off command on R12 in
-this round. At the slow corner the clock skew of the routed R12
-is 0.627 ns, from the burst SRAMs' clock pins, which lead by design, to
-the channel B port registers; insertion (2.593 ns) passes.
+The design is not signed off: S6 ends in SIGNOFF FAIL, with setup at the slow corner (-0.699 ns) and four slew and one capacitance pin open, 12 DRC markers, and the hand-off Liberty views and recorded figures not yet renewed at the time of the run. Those views and figures were renewed from S6 and its `--record` twin S7 afterwards. The own clock check fails at the slow corner (skew 0.672 ns).
 
-The RTL and flow of this commit go further than R12 and have been run
-through global route only, in trial T9: -0.265 ns at placement, -0.402 ns
-after the clock tree and -1.244 ns at the global-route estimate, which on
-R12 read 0.65 ns worse than the extraction after detailed routing. The
-branch unit's products and terms were pipelined in the RTL (design
-review, findings 33 and 35) with every bench run bit-exact, and the clock
-trunk keeps a double-width rule through global routing (R14). The open
-items stand in `signoff/pending` with their figures, causes and attempts.
-The runs are described in `runs/` (R12 to R14).
+R15 rebuilt the whole design with `make signoff` from a clean clone of
+the previous commit, with no override. Global routing ended at zero
+overflow and detailed routing without violations or antennas, and its
+routed database reads -0.493 ns of setup on 77 endpoints (TNS -9.09 ns)
+at the flow's own extraction, against -1.642 ns on R12. Its ECO's
+detailed route then left 32 nets of the clock trunk's double-width rule
+open, which sign-off run S5 confirmed, and the views stopped on them. The
+ECO of this commit routes the trunk again without its rule first, checks
+every net for a split after its routing, and delays the clocks of failing
+capture registers within the clock limits. In R17 the trunk came out
+whole, but two faults of the ECO showed: the latest delayed register
+(2.642 ns) ended 0.15 ns later than the step's own estimate, which breaks
+the skew limit, and the fanout buffers that the ECO's first repair adds
+on unextracted nets are `sg13g2_buf_1` cells that now set the worst path.
+The open items stand in `signoff/pending` with their figures, causes and
+attempts.
 
 ## Layout of the repository
 
@@ -131,5 +123,5 @@ route, the overflow gate and the ECO for a trial, and a run that uses them
 says so; no run whose figures stand in the table above uses any of them.
 The own checks run beside the sign-off command, except the current-density
 check, which reads the command's IR results and follows it.
-R12 used eight threads, the default; the trials used three or four, as
-their records give.
+R15 and R17 used eight threads, the default; the trials used three or
+four, as their records give.
