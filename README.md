@@ -61,10 +61,15 @@ described in `runs/` (R15 gives R15, R16 and R17).
 
 ## Status
 
-The design is not signed off: S6 ends in SIGNOFF FAIL, with setup at the slow corner (-0.699 ns) and four slew and one capacitance pin open, 12 DRC markers, and the hand-off Liberty views and recorded figures not yet renewed at the time of the run. Those views and figures were renewed from S6 and its `--record` twin S7 afterwards. The own clock check fails at the slow corner (skew 0.672 ns).
+The design is not signed off. S6 ends in SIGNOFF FAIL, with setup at the
+slow corner (-0.699 ns) and four slew pins and one capacitance pin open,
+12 DRC markers, and the hand-off Liberty views and recorded figures not
+yet renewed at the time of the run. The views were renewed from R17's
+build and the figures from S7, the same run with `--record`, afterwards.
+The own clock check fails at the slow corner (skew 0.672 ns).
 
 R15 rebuilt the whole design with `make signoff` from a clean clone of
-the previous commit, with no override. Global routing ended at zero
+commit 3367fb3, with no override. Global routing ended at zero
 overflow and detailed routing without violations or antennas, and its
 routed database reads -0.493 ns of setup on 77 endpoints (TNS -9.09 ns)
 at the flow's own extraction, against -1.642 ns on R12. Its ECO's
