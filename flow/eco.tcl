@@ -88,112 +88,221 @@ extract_corners $build_dir/5_2_eco_trunk.odb before
 report_eco before
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_before.txt
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
+# ---------------------------------------------------------------------------
+# Steps of a round
+# ---------------------------------------------------------------------------
+proc eco_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Unchanged cells stay where they are during legalization. The router
+# keeps old wires on nets whose pins changed or moved, so those are cleared,
+# with the nets named by the caller.
+proc eco_legalize {before extra_nets} {
+    set block [ord::get_db_block]
+    set touched_insts {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend touched_insts $inst
+        }
+    }
+    # New buffers that repair dropped over the stack or into a fence they
+    # do not serve go to the channel mouths, since the locked design leaves
+    # them no legal site within reach there.
+    channel_join
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    utl::report "ECO: [llength $touched_insts] new or resized cells"
+
+    set touched_nets [dict create]
+    foreach inst $touched_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched_nets [$net getName] $net
+            }
+        }
+    }
+    foreach name $extra_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched_nets $name $net
+        }
+    }
+    foreach net [dict values $touched_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "ECO: [dict size $touched_nets] nets to route again"
+    global_route -end_incremental -allow_congestion -congestion_report_file $::report_dir/eco_congestion.rpt
+}
+
+# A detailed route that fails leaves the round out: the database before it
+# goes on unchanged, and the report says so.
+proc eco_left_out {message fallback} {
+    set file [open $::report_dir/eco_timing.txt a]
+    puts $file "not applied: the ECO's detailed route failed ($message); [file tail $fallback] goes on unchanged"
+    close $file
+    file copy -force $fallback $::build_dir/5_3_eco.odb
+    file mtime $::build_dir/5_3_eco.odb [clock seconds]
+    utl::warn FLW 4 "ECO round not applied, [file tail $fallback] goes on unchanged"
+    exit
+}
+
+# Detailed route, then antenna repair by diodes only, because jumpers would
+# rewrite routed wires through the global router. A repair that fails ends
+# the rounds, and any antenna left stops the flow at the end. The repair's
+# own global route must be allowed the congestion that the routed design
+# shows it, or the detailed router refuses its guides (DRT-0352 in R12's
+# ECO). Nets that extraction then splits are routed again.
+proc eco_route {fallback} {
+    set route_arguments [list -output_drc $::report_dir/eco_drc.rpt -verbose 1]
+    if {[catch {detailed_route {*}$route_arguments} message]} {
+        eco_left_out $message $fallback
+    }
+    set antenna_nets [check_antennas]
+    for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
+        set failed [catch {repair_channel_antennas -iterations 1 -ratio_margin 10 -diode_only -allow_congestion} message]
+        if {$failed} {
+            utl::warn FLW 2 "ECO antenna repair round $round failed: $message"
+            break
+        }
+        if {[catch {detailed_route {*}$route_arguments} message]} {
+            eco_left_out $message $fallback
+        }
+        set antenna_nets [check_antennas]
+        utl::report "ECO antenna round $round: $antenna_nets nets left"
+    }
+    reroute_split_nets $route_arguments
+}
+
+# repair_design reads no wire on an extracted database (EST-0027): in
+# R17's ECO it found the slew and capacitance misses that extraction shows
+# and left them as they were. Each driver of such a net gets a buffer
+# beside it that takes over all its loads, so that the long wire hangs on
+# the buffer.
+proc buffer_extracted_violators {cell} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set nets  [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        dict set nets [get_full_name $net] $net
+    }
+    set buffered 0
+    dict for {name net} $nets {
+        set loads  [get_pins -of_objects $net -filter "direction == input"]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || ![llength $loads]} continue
+        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+        insert_buffer -load_pins $loads -buffer_cell $cell \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name extracted_buffer_ -net_name extracted_
+        incr buffered
+    }
+    utl::report "ECO: $buffered nets over the slew or capacitance limit buffered at their driver"
 }
 
 # ---------------------------------------------------------------------------
-# Repair
+# Fence edges opened for the final fill
 # ---------------------------------------------------------------------------
+# The one site east of each fence is blocked at the floorplan, so that no
+# legalization leaves a cell across the fence's edge. Once the last
+# legalization is done, the blockage goes, so that the final fill closes
+# the site: left empty, it put the pSD of the cells on either side within
+# 0.31 um of each other (pSD.b, sign-off runs S5 to S7).
+proc open_fence_edges {} {
+    set block [ord::get_db_block]
+    set site  [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set edges {}
+    foreach box [channel_boxes] {
+        lappend edges [expr {round([lindex $box 3] * [$block getDbUnitsPerMicron])}]
+    }
+    set opened 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMax] - [$box xMin] == $site_width && [$box xMin] in $edges} {
+            odb::dbBlockage_destroy $blockage
+            incr opened
+        }
+    }
+    if {$opened != [llength $edges]} {
+        error "eco: [llength $edges] fence edges, but $opened edge blockages found"
+    }
+    utl::report "ECO: $opened fence edge blockages removed for the final fill"
+    return $opened
+}
+
+# ---------------------------------------------------------------------------
+# First round: repair, late capture clocks, sizing and hold
+# ---------------------------------------------------------------------------
+# Setup is repaired by sizing and new buffers only. A swapped or cloned
+# cell, or the driver of a removed buffer, keeps its master and so its
+# wires, which would then end on pins that another net now owns.
+set before [eco_masters]
 remove_fillers
 global_route -start_incremental
-
-# Setup is repaired by sizing alone. A swapped or cloned cell, or the
-# driver of a removed buffer, keeps its master and so its wires, which
-# would then end on pins that another net now owns.
 repair_design -slew_margin 5 -cap_margin 5
 delay_capture_clocks
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
+eco_legalize $before {}
+eco_route $build_dir/5_route.odb
+filler_placement $fill_cells
+global_connect
+write_db $build_dir/5_3_eco_first.odb
 
-# Unchanged cells stay where they are during legalization.
-set touched_insts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend touched_insts $inst
-    }
-}
-# New buffers that repair dropped over the stack or into a fence they do
-# not serve go to the channel mouths, since the locked design leaves them
-# no legal site within reach there.
-channel_join
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-utl::report "ECO: [llength $touched_insts] new or resized cells"
-
-# The router keeps old wires on nets whose pins moved, so they are cleared.
-set touched_nets [dict create]
-foreach inst $touched_insts {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched_nets [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched_nets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-utl::report "ECO: [dict size $touched_nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
+extract_corners $build_dir/5_3_eco_first.odb first
+report_eco first
+report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} > $report_dir/eco_paths_first.txt
 
 # ---------------------------------------------------------------------------
-# Detailed route, antennas and fill
+# Second round, on the first round's extraction
 # ---------------------------------------------------------------------------
-set route_arguments [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+# The first round's new buffers and late clock buffers drive nets that had
+# no parasitics when they were sized and bounded: in R17 two sg13g2_buf_1
+# fanout buffers took setup from -0.49 to -0.70 ns at sign-off, and the
+# latest sink came out 0.15 ns after its bound. This round reads them
+# extracted: late clocks over the bound lose buffers, nets over the slew
+# or capacitance limit are buffered, and setup is repaired by sizing alone,
+# since a new buffer's net would again have no parasitics.
+set before [eco_masters]
+remove_fillers
+global_route -start_incremental
+set clock_nets [limit_capture_clocks]
+buffer_extracted_violators sg13g2_buf_4
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
+eco_legalize $before $clock_nets
+eco_route $build_dir/5_3_eco_first.odb
 
-# A detailed route that fails leaves the ECO out: the routed database goes
-# on unchanged, and the report says so.
-proc eco_left_out {message} {
-    set file [open $::report_dir/eco_timing.txt a]
-    puts $file "not applied: the ECO's detailed route failed ($message); 5_route.odb goes on unchanged"
-    close $file
-    file copy -force $::build_dir/5_route.odb $::build_dir/5_3_eco.odb
-    file mtime $::build_dir/5_3_eco.odb [clock seconds]
-    utl::warn FLW 4 "ECO not applied, the routed database goes on unchanged"
-    exit
-}
-if {[catch {detailed_route {*}$route_arguments} message]} {
-    eco_left_out $message
-}
-
-# Diodes only, because jumpers would rewrite routed wires through the
-# global router. A repair that fails ends the rounds, and any antenna left
-# stops the flow below. The repair's own global route must be allowed the
-# congestion that the routed design shows it, or the detailed router
-# refuses its guides (DRT-0352 in R12's ECO).
-set antenna_nets [check_antennas]
-for {set round 0} {$round < 4 && $antenna_nets} {incr round} {
-    set failed [catch {repair_channel_antennas -iterations 1 -ratio_margin 10 -diode_only -allow_congestion} message]
-    if {$failed} {
-        utl::warn FLW 2 "ECO antenna repair round $round failed: $message"
-        break
-    }
-    if {[catch {detailed_route {*}$route_arguments} message]} {
-        eco_left_out $message
-    }
-    set antenna_nets [check_antennas]
-    utl::report "ECO antenna round $round: $antenna_nets nets left"
-}
-reroute_split_nets $route_arguments
-set antenna_nets [check_antennas]
+# Fill, with the fence edges open, since nothing is legalized after this
+open_fence_edges
 filler_placement $fill_cells
 global_connect
 check_placement
-check_antennas -report_file $report_dir/eco_antennas.rpt
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.rpt]
 write_db $build_dir/5_3_eco.odb
 
 # ---------------------------------------------------------------------------

@@ -100,3 +100,57 @@ proc delay_capture_clocks {args} {
     utl::report "Clock skew: stopped by the latest sink $bound(latency), by launched paths $bound(launch), by hold $bound(hold) times"
     return $added
 }
+
+# After the ECO's routing and extraction the late clocks are read again.
+# The step above bounds each register's latency on timing in which the new
+# clock nets have no parasitics, and R17's latest sink came out 0.15 ns
+# after that bound (2.642 against 2.493 ns). Where a delayed register's
+# clock now arrives after the bound, its buffers are taken out from the
+# register's side, one at a time, until it meets the bound. Returns the
+# names of the nets that gained a clock pin, whose wires must be routed
+# again.
+proc limit_capture_clocks {args} {
+    array set option {-margin 0.03}
+    array set option $args
+    set latencies [clock_latencies]
+    set values    [lsort -real [dict values $latencies]]
+    set latest    [expr {min($::skew_max_insertion, [lindex $values 0] + $::skew_max_skew) - $option(-margin)}]
+    set source    [get_property [sta::find_pin clk] arrival_max_rise]
+
+    set net_names  {}
+    set registers  0
+    set removed    0
+    set unresolved 0
+    dict for {pin latency} $latencies {
+        if {$latency <= $latest} continue
+        set inst [sta::sta_to_db_inst [[get_pins $pin] instance]]
+        set clock_iterm [$inst findITerm CLK]
+        set taken 0
+        while {$clock_iterm ne "NULL" && $latency > $latest} {
+            set net    [$clock_iterm getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+            set buffer [$driver getInst]
+            if {![string match clock_skew_buffer_* [$buffer getName]]} break
+            set input_net [[$buffer findITerm A] getNet]
+            $clock_iterm disconnect
+            $clock_iterm connect $input_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            lappend net_names [$input_net getName]
+            incr taken
+            set latency [expr {[get_property [get_pins $pin] arrival_max_rise] - $source}]
+        }
+        if {$taken} {
+            incr registers
+            incr removed $taken
+        }
+        if {$latency > $latest} {
+            incr unresolved
+            utl::warn FLW 5 [format "Clock skew: %s stays at %.3f ns, over the bound of %.3f ns" $pin $latency $latest]
+        }
+    }
+    utl::report [format "Clock skew: %d buffers taken out at %d registers, bound %.3f ns, %d sinks still over it" \
+        $removed $registers $latest $unresolved]
+    return [lsort -unique $net_names]
+}
