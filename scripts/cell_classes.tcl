@@ -32,7 +32,8 @@ set repair_steps [dict create \
     clone      "repair_timing gate cloning" \
     input      "buffer_ports inputs" \
     output     "buffer_ports outputs" \
-    mouth      "channel mouth buffers"]
+    mouth      "channel mouth buffers" \
+    extracted  "ECO buffers on extracted misses"]
 
 # Clock tree: the tree builder, and the trunks, splits, gate delays and
 # SRAM clock buffers of cts.tcl
@@ -121,6 +122,7 @@ proc classify {inst} {
     if {[matches_any $clock_names $name]} { return clock }
 
     if {[regexp {^channel_mouth_[A-C]_\d+$} $name]} { return [list repair mouth] }
+    if {[regexp {^extracted_buffer_\d+$} $name]} { return [list repair extracted] }
 
     # The resizer names its buffers the same on a clock net, where only
     # clock net repair puts them.
