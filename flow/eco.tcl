@@ -190,35 +190,66 @@ proc eco_route {fallback} {
     reroute_split_nets $route_arguments
 }
 
-# repair_design reads no wire on an extracted database (EST-0027): in
-# R17's ECO it found the slew and capacitance misses that extraction shows
-# and left them as they were. Each driver of such a net gets a buffer
-# beside it that takes over all its loads, so that the long wire hangs on
-# the buffer.
-proc buffer_extracted_violators {cell} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set report [utl::redirectStringEnd]
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set nets  [dict create]
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin_name]} continue
-        set net [get_nets -of_objects [get_pins $pin_name]]
-        dict set nets [get_full_name $net] $net
-    }
+# Each driver of the given nets gets a buffer beside it that takes over all
+# its loads, so that the long wire hangs on the buffer.
+proc buffer_at_drivers {nets cell} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set buffered 0
     dict for {name net} $nets {
         set loads  [get_pins -of_objects $net -filter "direction == input"]
         set driver [get_pins -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1 || ![llength $loads]} continue
-        lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
         insert_buffer -load_pins $loads -buffer_cell $cell \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name extracted_buffer_ -net_name extracted_
         incr buffered
     }
-    utl::report "ECO: $buffered nets over the slew or capacitance limit buffered at their driver"
+    return $buffered
+}
+
+# repair_design reads no wire on an extracted database (EST-0027): in
+# R17's ECO it found the slew and capacitance misses that extraction shows
+# and left them as they were.
+proc extracted_violator_nets {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set report [utl::redirectStringEnd]
+    set nets [dict create]
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $line -> pin_name]} continue
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        dict set nets [get_full_name $net] $net
+    }
+    return $nets
+}
+
+# Failing paths whose stage drives a long wire from a weak cell, such as
+# R18's worst, a sg13g2_nand4_1 into 0.11 pF at 2.0 ns of slew, gain
+# nothing from sizing where the cell has no stronger twin, and the resizer's
+# own buffering would leave the new net without parasitics.
+proc slow_stage_nets {slew_limit} {
+    set pin_names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend pin_names [get_full_name $pin]
+            }
+        }
+    }
+    set nets [dict create]
+    foreach pin_name [lsort -unique $pin_names] {
+        set pin  [get_pins $pin_name]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $slew_limit} {
+            set net [get_nets -of_objects $pin]
+            dict set nets [get_full_name $net] $net
+        }
+    }
+    return $nets
 }
 
 # ---------------------------------------------------------------------------
@@ -284,13 +315,16 @@ report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} >
 # fanout buffers took setup from -0.49 to -0.70 ns at sign-off, and the
 # latest sink came out 0.15 ns after its bound. This round reads them
 # extracted: late clocks over the bound lose buffers, nets over the slew
-# or capacitance limit are buffered, and setup is repaired by sizing alone,
-# since a new buffer's net would again have no parasitics.
+# or capacitance limit and slow stages of failing paths are buffered at
+# their driver, and setup is then repaired by sizing alone.
 set before [eco_masters]
 remove_fillers
 global_route -start_incremental
 set clock_nets [limit_capture_clocks]
-buffer_extracted_violators sg13g2_buf_4
+set count [buffer_at_drivers [extracted_violator_nets] sg13g2_buf_4]
+utl::report "ECO: $count nets over the slew or capacitance limit buffered at their driver"
+set count [buffer_at_drivers [slow_stage_nets 0.8] sg13g2_buf_4]
+utl::report "ECO: $count nets of failing paths with over 0.8 ns of slew buffered at their driver"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
