@@ -226,35 +226,6 @@ proc extracted_violator_nets {} {
     return $nets
 }
 
-# Sign-off's extraction reads some capacitance above this one's: R19's
-# _30006_/Y, a sg13g2_inv_1 into a net across three channel mouths, came
-# out at 305.6 fF against its 300 fF limit in sign-off runs S11 and S12
-# although the ECO had found no miss. Outputs within a share of their limit
-# are buffered as well, where the driver is weaker than the buffer, whose
-# limit is four times that of a cell of strength 1.
-proc near_capacitance_limit_nets {share} {
-    utl::redirectStringBegin
-    report_check_types -max_capacitance -max_count 1000 -digits 4
-    set report [utl::redirectStringEnd]
-    set nets [dict create]
-    set read 0
-    foreach line [split $report \n] {
-        if {![regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+ \((VIOLATED|MET)\)$} $line -> pin_name limit cap]} continue
-        incr read
-        if {$cap <= $share * $limit} continue
-        set pin [get_pins -quiet $pin_name]
-        if {![llength $pin] || [get_property $pin direction] ne "output"} continue
-        set master [get_property [$pin instance] ref_name]
-        if {![regexp {_(\d+)$} $master -> strength] || $strength >= 4} continue
-        set net [get_nets -of_objects $pin]
-        dict set nets [get_full_name $net] $net
-    }
-    if {!$read} {
-        error "eco: the capacitance report lists no pin"
-    }
-    return $nets
-}
-
 # Failing paths whose stage drives a long wire from a weak cell, such as
 # R18's worst, a sg13g2_nand4_1 into 0.11 pF at 2.0 ns of slew, gain
 # nothing from sizing where the cell has no stronger twin, and the resizer's
@@ -344,19 +315,14 @@ report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} >
 # fanout buffers took setup from -0.49 to -0.70 ns at sign-off, and the
 # latest sink came out 0.15 ns after its bound. This round reads them
 # extracted: late clocks over the bound lose buffers, nets over the slew
-# or capacitance limit or near the capacitance limit, and slow stages of
-# failing paths are buffered at their driver, and setup is then repaired
-# by sizing alone.
+# or capacitance limit and slow stages of failing paths are buffered at
+# their driver, and setup is then repaired by sizing alone.
 set before [eco_masters]
 remove_fillers
 global_route -start_incremental
 set clock_nets [limit_capture_clocks]
-# Both sets are read before any buffer goes in: a buffered net keeps its
-# extracted wire, and would read as near its limit again.
-set violators [extracted_violator_nets]
-set near [near_capacitance_limit_nets 0.85]
-set count [buffer_at_drivers [dict merge $violators $near] sg13g2_buf_4]
-utl::report "ECO: $count nets over the slew or capacitance limit, or within 15% of the capacitance limit, buffered at their driver ([dict size $violators] over, [dict size $near] near)"
+set count [buffer_at_drivers [extracted_violator_nets] sg13g2_buf_4]
+utl::report "ECO: $count nets over the slew or capacitance limit buffered at their driver"
 set count [buffer_at_drivers [slow_stage_nets 0.8] sg13g2_buf_4]
 utl::report "ECO: $count nets of failing paths with over 0.8 ns of slew buffered at their driver"
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
