@@ -86,6 +86,20 @@ area reported by ``report_design_area``, SRAMs included.
    E6    e2e9a0a   R17 ECO, trunk routed again          ECO           -0.902      -7.33      -0.033      .           0      .
    S6    e2e9a0a   R17 sign-off run of make signoff     Sign-off      -0.699      -4.535     +0.018      .           12     .
    S7    e2e9a0a   S6 again with --record               Sign-off      -0.699      -4.535     +0.018      .           12     .
+   E7    fd87c78   Second ECO round alone on R17        ECO           -0.426      -1.994     +0.020      .           .      .
+   E8    fd87c78   R18 ECO, two rounds                  ECO           -0.430      -2.040     +0.020      .           0      .
+   S8    104df3a   R18 sign-off run of make signoff     Sign-off      -0.218      -0.218     +0.034      .           0      .
+   S9    104df3a   S8 again with --record               Sign-off      -0.218      -0.218     +0.034      .           0      .
+   E9    77f36b8   R19 ECO, slow stages buffered        ECO           -0.244      -1.448     +0.020      .           0      .
+   S11   77f36b8   R19 timing and electrical only       Sign-off      +0.034      0          +0.036      .           .      .
+   S12   9229b68   R19 make signoff; machine replaced   Sign-off      stopped     .          .           .           .      .
+   S13   9229b68   S12 again with --record              Sign-off      stopped     .          .           .           .      .
+   S14   9229b68   S12 again with --release             Sign-off      stopped     .          .           .           .      .
+   E10   9229b68   R20 ECO, rebuilt from empty folder   ECO           -0.244      -1.448     +0.020      .           0      .
+   E11   9502c0c   R21 ECO, capacitance margin          ECO           crashed     .          .           .           .      .
+   S15   9229b68   R20 slack, electrical, --record      Sign-off      +0.034      0          +0.036      .           .      .
+   S16   787964f   R20 make signoff                     Sign-off      +0.034      0          +0.036      .           0      1,616,865
+   S17   787964f   R20 --release                        Sign-off      +0.034      0          +0.036      .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -131,6 +145,27 @@ ECO's own extraction after its change. S6 and S7 are the sign-off
 command's runs on R17. The DRC column of S5 to S7 is the sign-off DRC
 count.
 
+E7 ran the ECO's second round of fd87c78 alone on R17's ECO database and
+its extraction, with ``repair_design`` in place of the buffering of
+extracted misses, at eight threads. E8 and E9 are the ECO stages of R18
+and R19, clean clones of the commits named whose stages up to detailed
+routing are R15's by content, and their figures are the ECO's own
+extraction at its end, with hold at the fast corner. S8 to S14 are
+sign-off runs on R18 and R19 (R16); S10, R18's release run, was stopped
+when R19 took over, and S11 ran R19's timing and electrical checks
+alone, so that its DRC column is empty. S12 to S14 ended when the
+machine was replaced, and their folders went with it. The TNS of S8, S9
+and S11 is the sum of the misses that the run lists.
+
+E10 to S17 form R20 and R21 (R17). R20 is ``make signoff`` from a clean
+clone of 9229b68 into an empty build folder at eight threads; its stages
+gave R15's and R19's figures to the last digit and R19's views to the
+byte. E11 is R21's ECO, which stopped with a segmentation fault before
+its second round's detailed route. S16 and S17 ran on R20's build once
+its clone was brought to 787964f, whose build inputs equal 9229b68's by
+content. The area of S16 is the standard cells and SRAMs of the final
+database.
+
 2. Records
 ==========
 
@@ -149,3 +184,5 @@ count.
 - R13, ECO detailed route after extraction
 - R14, Trunk rule kept through global routing
 - R15, Build of main, the ECO's trunk wires and late capture clocks
+- R16, The ECO's second round on the first round's extraction (R18 and R19)
+- R17, Rebuild from a clean clone and the ECO's capacitance margin (R20 and R21)
