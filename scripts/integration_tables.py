@@ -4,6 +4,9 @@
 # ===========================================================================
 # python3 scripts/integration_tables.py --build build/acic
 #   --signoff build/signoff/acic --run R17 [--signoff-run S6] [--table pins]
+#   [--update doc/integration.rst]
+# Without --update the tables are printed; with it, each table of the
+# document whose caption starts with the same title is replaced in place.
 
 import argparse
 import json
@@ -687,6 +690,35 @@ def signoff_tables(signoff, run):
 
 
 # ---------------------------------------------------------------------------
+# Document update
+# ---------------------------------------------------------------------------
+def caption_title(caption):
+    # The title is the caption up to its first comma
+    return caption.split(",", 1)[0].strip()
+
+
+def update_document(path, tables):
+    # Replaces each table block (the directive, its blank line and its
+    # indented body) whose title matches exactly one generated table
+    lines = path.read_text().split("\n")
+    for generated in tables:
+        title = caption_title(generated.split("\n", 1)[0][len(".. table:: "):])
+        starts = [index for index, line in enumerate(lines)
+                  if line.startswith(".. table:: ") and caption_title(line[len(".. table:: "):]) == title]
+        if len(starts) != 1:
+            raise InputError(f"{path}: {len(starts)} tables titled '{title}', expected one")
+        start = starts[0]
+        end = start + 1
+        while end < len(lines) and (lines[end] == "" or lines[end].startswith("   ")):
+            end += 1
+        while lines[end - 1] == "":
+            end -= 1
+        new = generated.rstrip("\n").split("\n")
+        lines[start:end] = new
+    path.write_text("\n".join(lines))
+
+
+# ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
 TABLES = ["outline", "pins", "obstructions", "supplies", "chip-layers",
@@ -700,6 +732,7 @@ def main():
     parser.add_argument("--run", required=True, help="run that made the build, named in every caption")
     parser.add_argument("--signoff-run", help="sign-off run, named with --run in the sign-off captions")
     parser.add_argument("--table", choices=TABLES + ["all"], default="all", help="one table only")
+    parser.add_argument("--update", type=Path, help="document whose tables are replaced in place")
     arguments = parser.parse_args()
     run = arguments.run
     signoff_run = f"sign-off run {arguments.signoff_run} of {run}" if arguments.signoff_run else run
@@ -727,6 +760,8 @@ def main():
             "power":        lambda: signoff[1],
         }
         output = [producers[name]() for name in wanted]
+        if arguments.update:
+            update_document(arguments.update, output)
     except InputError as error:
         print(f"integration_tables: {error}", file=sys.stderr)
         return 1
@@ -734,7 +769,8 @@ def main():
         print(f"integration_tables: {error.filename}: {error.strerror}", file=sys.stderr)
         return 1
 
-    sys.stdout.write("\n".join(output))
+    if not arguments.update:
+        sys.stdout.write("\n".join(output))
     return 0
 
 
