@@ -29,7 +29,7 @@ PLACE_INPUTS      = flow/place.tcl flow/scan.tcl flow/channels.tcl flow/repair.t
 CTS_INPUTS        = flow/cts.tcl flow/channels.tcl flow/repair.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/3_place.odb
 GROUTE_INPUTS     = flow/global_route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS      = flow/route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
-ECO_INPUTS        = flow/eco.tcl flow/skew.tcl flow/opens.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
+ECO_INPUTS        = flow/eco.tcl flow/eco_second.tcl flow/eco_steps.tcl flow/skew.tcl flow/opens.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
 FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco.odb
 
 # A stage's stamp holds the hashes of its inputs and is rewritten only when
@@ -133,8 +133,10 @@ eco: $(BUILD_DIR)/5_3_eco.odb
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
+# Each round runs in a session of its own (see flow/eco_steps.tcl).
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,flow/eco.tcl,eco)
+	$(call run_openroad,flow/eco_second.tcl,eco_second)
 	@cat $(BUILD_DIR)/reports/eco_timing.txt
 
 finish: $(BUILD_DIR)/6_final.odb
