@@ -9,10 +9,10 @@ acic,die_area_um2,2.68609e+06
 acic,die_aspect,1.50013
 acic,excepted_endpoints,0
 acic,exceptions,5
-acic,hold_slack_ns,0.036184
+acic,hold_slack_ns,0.034794
 acic,period_ns,7.3
 acic,power_mw,41.5886
-acic,setup_slack_ns,0.033969
+acic,setup_slack_ns,0.033
 acic,synth_cells,38921
 acic,timed_endpoints,33121
 acic,wire_length_um,3.39632e+06
