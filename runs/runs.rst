@@ -100,6 +100,13 @@ area reported by ``report_design_area``, SRAMs included.
    S15   9229b68   R20 slack, electrical, --record      Sign-off      +0.034      0          +0.036      .           .      .
    S16   787964f   R20 make signoff                     Sign-off      +0.034      0          +0.036      .           0      1,616,865
    S17   787964f   R20 --release                        Sign-off      +0.034      0          +0.036      .           0      .
+   E12   866b58f   R22 ECO, rebuilt from empty folder   ECO           -0.244      -1.448     +0.020      .           0      .
+   E13   cd053f1   R23 ECO, rounds in own sessions      ECO           -0.245      -1.335     +0.019      .           0      .
+   S18   cd053f1   R23 slack, electrical, --record      Sign-off      +0.033      0          +0.035      .           .      .
+   S19   bbc13f0   R23 make signoff                     Sign-off      +0.033      0          +0.035      .           0      1,617,292
+   E14   bbc13f0   R24 ECO, release build               ECO           -0.245      -1.335     +0.019      .           0      .
+   S20   bbc13f0   R24 make signoff                     Sign-off      +0.033      0          +0.035      .           0      1,617,292
+   S21   bbc13f0   R24 --release                        Sign-off      +0.033      0          +0.035      .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -166,6 +173,19 @@ its clone was brought to 787964f, whose build inputs equal 9229b68's by
 content. The area of S16 is the standard cells and SRAMs of the final
 database.
 
+E12 to S21 form R22 to R24 (R18). R22 is ``make signoff`` from a clean
+clone of 866b58f into an empty build folder at eight threads, on a
+machine that ran each stage three to four times as fast as before; its
+ECO gave E10's figures and its views R20's to the byte, and its sign-off
+run was stopped before a verdict to free the cores. E13 is the ECO of
+R23, a clean clone of cd053f1 whose stages up to detailed routing are
+R22's by content, with each ECO round in a session of its own. S18 and
+S19 ran on R23, S19 once its clone was brought to bbc13f0, whose build
+inputs equal cd053f1's by content. E14 to S21 form R24, ``make signoff``
+from a clean clone of bbc13f0 into an empty build folder at eight
+threads, the release build. The area of S19 and S20 is the standard
+cells and SRAMs of the final database.
+
 2. Records
 ==========
 
@@ -186,3 +206,4 @@ database.
 - R15, Build of main, the ECO's trunk wires and late capture clocks
 - R16, The ECO's second round on the first round's extraction (R18 and R19)
 - R17, Rebuild from a clean clone and the ECO's capacitance margin (R20 and R21)
+- R18, The ECO's rounds in sessions of their own, and the release build (R22 to R24)
