@@ -63,10 +63,9 @@ The pending list is empty. Its last item was one pin over its
 capacitance limit (``_30006_/Y``, an ``sg13g2_inv_1``, at 305.6 fF
 against 300 fF in R20's sign-off run S16). Commit cd053f1 closed it. The
 ECO's second round now runs in an OpenROAD session of its own, because
-it crashed in R21 where it shared the first round's session, and it
-buffers each output
-within 15% of its capacitance limit beside the driver where the cell is
-weaker than ``sg13g2_buf_4``. In S20 no pin is over a slew, capacitance
+it crashed in R21 where it shared the first round's session. It buffers
+each output within 15% of its capacitance limit beside the driver where
+the cell is weaker than ``sg13g2_buf_4``. In S20 no pin is over a slew, capacitance
 or fanout limit, and the worst capacitance is 263.9 fF against 300 fF.
 
 4. Figures
@@ -119,8 +118,8 @@ clocks, resets, IR drop and constraints.
 On the release build, ``make signoff`` gave S20 and the own checks, the
 release bars gave S21, and ``scripts/integration_tables.py`` wrote the
 tables of the integration notes. ``.ci/run`` on a clean clone of commit
-bbc13f0 with an empty ``HOME`` passed, and its lock check, which S20 and S21
-could not make, passed there.
+bbc13f0 with an empty ``HOME`` passed, and so did its lock check, which
+S20 and S21 could not make.
 
 The following was not run or is not covered:
 
@@ -137,8 +136,8 @@ The following was not run or is not covered:
 - Eight lanes. The testbench runs at four lanes only, and the eight-lane
   read margin has no committed check.
 - Three mutants survive in the sign-off draw (two of 30, and one of 20 in
-  control logic). The verification notes, section 3, give the reason that
-  no port shows each of them.
+  control logic). Section 3 of the AMCHUR-ACIC verification notes gives
+  the reason that no port shows each of them.
 - ATPG. The scan chains are flushed by the project's own simulation of
   the final netlist, and no fault coverage is claimed.
 - Silicon. Every figure comes from the tools named above.
