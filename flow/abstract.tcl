@@ -23,6 +23,11 @@ file mkdir $view_dir
 # chip.
 write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 
+# The writer gives the signal pins no antenna data, so their gate and
+# diffusion areas are added from the routed nets, layer by layer.
+exec openroad -no_splash -exit -python $project_dir/scripts/lef_antenna.py \
+  $build_dir/6_final.odb $view_dir/$design.lef >@ stdout 2>@ stderr
+
 # ---------------------------------------------------------------------------
 # Netlists
 # ---------------------------------------------------------------------------
