@@ -151,10 +151,94 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 # ---------------------------------------------------------------------------
+# Release 1.1: functional ECO on release 1.0's final database
+# ---------------------------------------------------------------------------
+# The patch in eco/ is applied to a copy of the sources, the copy is
+# synthesized, and the changed registers' cones are copied into release
+# 1.0's final database, which stays as it is.
+ECO_DIR      ?= build/$(DESIGN)_eco
+ECO_STAMPS   := $(ECO_DIR)/stamps
+ECO_SOURCE   := $(ECO_DIR)/source
+ECO_PATCH    := eco/weak_count.patch
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+ECO_SOURCE_INPUTS   = scripts/eco_source.sh $(ECO_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/gen_cases.py tests/cases/*/*))
+ECO_SYNTH_INPUTS    = flow/synth.tcl $(SETTINGS) $(ECO_STAMPS)/source.sha
+ECO_PLAN_INPUTS     = flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v
+ECO_FUNCTION_INPUTS = flow/eco_function.tcl flow/scan.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) \
+                      constraints/acic_func.sdc $(ECO_DIR)/eco_plan.json $(FINAL_DB) $(BUILD_DIR)/scan_chains.txt
+ECO_FINISH_INPUTS   = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(ECO_DIR)/5_3_eco.odb
+
+.PHONY: eco-source eco-synth eco-function eco-final eco-views eco-bench check-layout-eco check-current-density-eco
+
+eco-source: $(ECO_DIR)/source.done
+
+$(ECO_STAMPS)/source.sha: FORCE
+	$(call stamp,$(ECO_SOURCE_INPUTS))
+
+$(ECO_DIR)/source.done: $(ECO_STAMPS)/source.sha
+	scripts/eco_source.sh $(ECO_SOURCE)
+	@touch $@
+
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_STAMPS)/synth.sha: $(ECO_DIR)/source.done FORCE
+	$(call stamp,$(ECO_SYNTH_INPUTS))
+
+$(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sha
+	@mkdir -p $(ECO_DIR)/logs
+	BUILD_DIR=$(ECO_DIR) RTL_DIR=$(ECO_SOURCE)/rtl $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(ECO_DIR)/logs/synth.log > /dev/null
+	@cat $(ECO_DIR)/reports/synth_units.txt
+
+$(ECO_STAMPS)/plan.sha: $(ECO_DIR)/synth.v $(BUILD_DIR)/synth.v FORCE
+	$(call stamp,$(ECO_PLAN_INPUTS))
+
+$(ECO_DIR)/eco_plan.json: $(ECO_STAMPS)/plan.sha
+	python3 flow/eco_cones.py --base $(BUILD_DIR)/synth.v --patched $(ECO_DIR)/synth.v \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --out $@ 2>&1 | tee $(ECO_DIR)/logs/eco_cones.log
+
+eco-function: $(ECO_DIR)/5_3_eco.odb
+
+$(ECO_STAMPS)/function.sha: $(ECO_DIR)/eco_plan.json $(FINAL_DB) FORCE
+	$(call stamp,$(ECO_FUNCTION_INPUTS))
+
+$(ECO_DIR)/5_3_eco.odb: $(ECO_STAMPS)/function.sha
+	BUILD_DIR=$(ECO_DIR) BASE_DB=$(FINAL_DB) ECO_PLAN=$(ECO_DIR)/eco_plan.json BASE_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	    $(OPENROAD) flow/eco_function.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_function.log
+	@cat $(ECO_DIR)/reports/eco_function_timing.txt
+
+eco-final: $(ECO_DIR)/6_final.odb
+
+$(ECO_STAMPS)/finish.sha: $(ECO_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(ECO_FINISH_INPUTS))
+
+$(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/finish.sha
+	BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/finish.log
+
+eco-views: $(ECO_DIR)/6_final.odb
+	$(call write_views,$(ECO_DIR))
+
+eco-bench: $(ECO_DIR)/source.done
+	$(SIGNOFF) run signoff/acic_eco.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function_eco -j $(SIGNOFF_JOBS)
+
+check-layout-eco: $(ECO_DIR)/6_final.odb
+	$(call check_layout,$(ECO_DIR),$(BUILD_DIR)/1_floorplan.odb)
+
+check-current-density-eco: $(ECO_DIR)/6_final.odb
+	$(call check_current_density,$(ECO_DIR),$(DESIGN)_eco)
+
+# ---------------------------------------------------------------------------
 # Tests and sign-off
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS  = 8
+# Two sign-off runs go side by side in make signoff
+SIGNOFF_RUN_JOBS = 7
 
 test-model:
 	python3 -m pytest model -q
@@ -179,17 +263,21 @@ VIEW_DIR     := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 
-views: $(BUILD_DIR)/6_final.odb
-	@mkdir -p $(VIEW_DIR) $(LOGS)
-	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN)_$(corner).spef) $(VIEW_DIR)/
-	$(call run_openroad,flow/abstract.tcl,views_abstract)
+define write_views
+	@mkdir -p $(1)/views $(1)/logs
+	cp $(1)/final.gds $(1)/views/$(DESIGN).gds
+	cp $(foreach corner,$(VIEW_CORNERS),$(1)/$(DESIGN)_$(corner).spef) $(1)/views/
+	BUILD_DIR=$(1) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(1)/logs/views_abstract.log
 	@for corner in $(VIEW_CORNERS); do \
-	    CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log || exit 1; \
+	    BUILD_DIR=$(1) CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$corner.log || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	    MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$mode.log || exit 1; \
+	    BUILD_DIR=$(1) MODE=$$mode $(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$mode.log || exit 1; \
 	done
+endef
+
+views: $(BUILD_DIR)/6_final.odb
+	$(call write_views,$(BUILD_DIR))
 
 # ---------------------------------------------------------------------------
 # The project's own checks on the final design, beside the sign-off command
@@ -204,55 +292,79 @@ own-checks: $(FINAL_DB)
 	$(MAKE) check-current-density || status=1; \
 	exit $$status
 
-check-current-density: $(FINAL_DB)
-	@mkdir -p $(LOGS)
-	openroad -no_splash -exit -python scripts/current_density.py $(FINAL_DB) build/signoff/$(DESIGN)/ir > $(LOGS)/check_current_density.log 2>&1 \
-	    || { echo "FAIL current density"; tail -n 3 $(LOGS)/check_current_density.log; exit 1; }
-	@tail -n 3 $(LOGS)/check_current_density.log
+# Current density reads the IR results of a sign-off run: the build folder
+# and the configuration's name.
+define check_current_density
+	@mkdir -p $(1)/logs
+	openroad -no_splash -exit -python scripts/current_density.py $(1)/6_final.odb build/signoff/$(2)/ir > $(1)/logs/check_current_density.log 2>&1 \
+	    || { echo "FAIL current density, $(2)"; tail -n 3 $(1)/logs/check_current_density.log; exit 1; }
+	@tail -n 3 $(1)/logs/check_current_density.log
+endef
 
-check-layout: $(FINAL_DB)
-	@mkdir -p $(LOGS)
+# The own checks of one final design: its build folder and the floorplan
+# that its utilization is counted from.
+define check_layout
+	@mkdir -p $(1)/logs
 	@status=0; \
 	for corner in slow typ fast; do \
-	    CORNER=$$corner DB=$(FINAL_DB) SPEF=$(BUILD_DIR)/$(DESIGN)_$$corner.spef \
-	        $(OPENROAD) scripts/clock_insertion.tcl > $(LOGS)/check_clock_$$corner.log 2>&1 \
+	    CORNER=$$corner DB=$(1)/6_final.odb SPEF=$(1)/$(DESIGN)_$$corner.spef \
+	        $(OPENROAD) scripts/clock_insertion.tcl > $(1)/logs/check_clock_$$corner.log 2>&1 \
 	        || { echo "FAIL clock insertion and skew, $$corner"; status=1; }; \
 	done; \
-	openroad -no_splash -exit -python scripts/hold_share.py $(FINAL_DB) > $(LOGS)/check_hold_share.log 2>&1 \
+	openroad -no_splash -exit -python scripts/hold_share.py $(1)/6_final.odb > $(1)/logs/check_hold_share.log 2>&1 \
 	    || { echo "FAIL hold-buffer share"; status=1; }; \
-	openroad -no_splash -exit -python scripts/utilization.py $(BUILD_DIR)/1_floorplan.odb $(FINAL_DB) > $(LOGS)/check_utilization.log 2>&1 \
+	openroad -no_splash -exit -python scripts/utilization.py $(2) $(1)/6_final.odb > $(1)/logs/check_utilization.log 2>&1 \
 	    || { echo "FAIL utilization"; status=1; }; \
 	for mode in func shift; do \
-	    SDC=constraints/acic_$$mode.sdc DB=$(FINAL_DB) $(OPENROAD) scripts/exceptions.tcl > $(LOGS)/check_exceptions_$$mode.log 2>&1 \
+	    SDC=constraints/acic_$$mode.sdc DB=$(1)/6_final.odb $(OPENROAD) scripts/exceptions.tcl > $(1)/logs/check_exceptions_$$mode.log 2>&1 \
 	        || { echo "FAIL exceptions, $$mode"; status=1; }; \
 	done; \
-	python3 scripts/scan_shift.py --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt > $(LOGS)/check_scan_shift.log 2>&1 \
+	python3 scripts/scan_shift.py --netlist $(1)/final.v --chains $(1)/scan_chains.txt --work $(1)/scan_shift > $(1)/logs/check_scan_shift.log 2>&1 \
 	    || { echo "FAIL scan shift"; status=1; }; \
-	python3 scripts/reset_x.py --netlist $(BUILD_DIR)/final.v > $(LOGS)/check_reset_x.log 2>&1 \
+	python3 scripts/reset_x.py --netlist $(1)/final.v > $(1)/logs/check_reset_x.log 2>&1 \
 	    || { echo "FAIL unknown outputs after reset"; status=1; }; \
-	python3 scripts/check_views.py --views $(VIEW_DIR) --def $(BUILD_DIR)/final.def > $(LOGS)/check_views.log 2>&1 \
+	python3 scripts/check_views.py --views $(1)/views --def $(1)/final.def > $(1)/logs/check_views.log 2>&1 \
 	    || { echo "FAIL hand-off views"; status=1; }; \
-	CHECK_ODB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_final.log 2>&1 \
+	python3 scripts/check_lef_antenna.py --lef $(1)/views/$(DESIGN).lef --def $(1)/final.def > $(1)/logs/check_lef_antenna.log 2>&1 \
+	    || { echo "FAIL antenna figures of the abstract"; status=1; }; \
+	CHECK_ODB=$(1)/6_final.odb CHECK_CHAINS=$(1)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl > $(1)/logs/check_floorplan_final.log 2>&1 \
 	    || { echo "FAIL floorplan and fences on the final database"; status=1; }; \
-	$${PYTHON_EXE:-python3} scripts/check_stack_drc.py $(BUILD_DIR)/final.gds --work $(BUILD_DIR)/stack_drc --threads $(THREADS) \
-	    > $(LOGS)/check_stack_drc.log 2>&1 || { echo "FAIL DRC of the merged burst SRAM stack"; status=1; }; \
-	tail -n 3 $(LOGS)/check_*.log; \
+	$${PYTHON_EXE:-python3} scripts/check_stack_drc.py $(1)/final.gds --work $(1)/stack_drc --threads $(THREADS) \
+	    > $(1)/logs/check_stack_drc.log 2>&1 || { echo "FAIL DRC of the merged burst SRAM stack"; status=1; }; \
+	tail -n 3 $(1)/logs/check_*.log; \
 	exit $$status
+endef
+
+check-current-density: $(FINAL_DB)
+	$(call check_current_density,$(BUILD_DIR),$(DESIGN))
+
+check-layout: $(FINAL_DB)
+	$(call check_layout,$(BUILD_DIR),$(BUILD_DIR)/1_floorplan.odb)
 
 # ---------------------------------------------------------------------------
 # Sign-off: the whole design from a clean checkout, then every check
 # ---------------------------------------------------------------------------
-# Both the sign-off command and the own checks always run, side by side.
-# Only SIGNOFF PASS and every own check passing end without an error.
-SIGNOFF_LOG := $(LOGS)/signoff.log
-OWN_LOG     := $(LOGS)/own_checks.log
+# Both releases are built, and the sign-off command runs on both
+# configurations side by side, then the own checks on both databases.
+# Only SIGNOFF PASS on both and every own check passing end without an
+# error.
+SIGNOFF_LOG     := $(LOGS)/signoff.log
+OWN_LOG         := $(LOGS)/own_checks.log
+ECO_SIGNOFF_LOG := $(ECO_DIR)/logs/signoff.log
+ECO_OWN_LOG     := $(ECO_DIR)/logs/own_checks.log
 
-signoff: $(FINAL_DB) views
+signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	@status=0; \
-	$(MAKE) check-layout > $(OWN_LOG) 2>&1 & own=$$!; \
-	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOG) || status=1; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: the verdict is not SIGNOFF PASS"; status=1; }; \
+	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
+	$(SIGNOFF) run signoff/acic_eco.toml -j $(SIGNOFF_RUN_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	wait $$release; wait $$eco; \
+	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: release 1.0's verdict is not SIGNOFF PASS"; status=1; }; \
+	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) || { echo "make signoff: release 1.1's verdict is not SIGNOFF PASS"; status=1; }; \
+	$(MAKE) check-layout > $(OWN_LOG) 2>&1 || status=1; \
+	$(MAKE) check-layout-eco > $(ECO_OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) check-current-density || status=1; \
-	wait $$own || status=1; \
-	cat $(OWN_LOG); \
+	$(MAKE) check-current-density-eco || status=1; \
+	echo "own checks, release 1.0"; cat $(OWN_LOG); \
+	echo "own checks, release 1.1"; cat $(ECO_OWN_LOG); \
 	exit $$status
