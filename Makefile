@@ -167,7 +167,7 @@ ECO_SYNTH_INPUTS    = flow/synth.tcl $(SETTINGS) $(ECO_STAMPS)/source.sha
 ECO_PLAN_INPUTS     = flow/eco_cones.py $(BUILD_DIR)/synth.v $(ECO_DIR)/synth.v
 ECO_FUNCTION_INPUTS = flow/eco_function.tcl flow/scan.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) \
                       constraints/acic_func.sdc $(ECO_DIR)/eco_plan.json $(FINAL_DB) $(BUILD_DIR)/scan_chains.txt
-ECO_FINISH_INPUTS   = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(ECO_DIR)/5_3_eco.odb
+ECO_FINISH_INPUTS   = flow/finish.tcl flow/stream.py flow/eco_extract.tcl $(SETTINGS) constraints/acic_func.sdc $(ECO_DIR)/5_3_eco.odb
 
 .PHONY: eco-source eco-synth eco-function eco-final eco-views eco-bench check-layout-eco check-current-density-eco
 
@@ -216,8 +216,14 @@ eco-final: $(ECO_DIR)/6_final.odb
 $(ECO_STAMPS)/finish.sha: $(ECO_DIR)/5_3_eco.odb FORCE
 	$(call stamp,$(ECO_FINISH_INPUTS))
 
+# finish.tcl scales its fast corner from the first extraction rather than
+# the last adjustment, so its fast SPEF holds 0.786 times the nominal
+# capacitance, not 0.88. Release 1.1's parasitics are written again by
+# eco_extract.tcl, which scales each corner from the nominal file.
 $(ECO_DIR)/6_final.odb: $(ECO_STAMPS)/finish.sha
 	BUILD_DIR=$(ECO_DIR) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/logs/finish.log
+	BUILD_DIR=$(ECO_DIR) EXTRACT_DB=$(ECO_DIR)/6_final.odb EXTRACT_SPEF=$(ECO_DIR)/$(DESIGN) \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/logs/eco_extract.log
 
 eco-views: $(ECO_DIR)/6_final.odb
 	$(call write_views,$(ECO_DIR))
