@@ -46,7 +46,8 @@ define run_openroad
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
-        ci test-model bench early cases views own-checks check-layout check-current-density signoff
+        ci test-model bench early cases views own-checks check-layout check-current-density signoff \
+        eco-bench-ci lanes proofs proofs-ci
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -259,7 +260,25 @@ bench:
 early: $(BUILD_DIR)/3_place.odb
 	$(SIGNOFF) run signoff/acic.toml --early $(BUILD_DIR)/3_place.odb -j $(SIGNOFF_JOBS)
 
-ci: test-model bench ci-flow early
+# Release 1.1's bench on the patched copy, without mutants
+eco-bench-ci: $(ECO_DIR)/source.done
+	$(SIGNOFF) run signoff/acic_eco.toml --only lock,design,bench \
+	    --out build/signoff/function_eco_ci -j $(SIGNOFF_JOBS)
+
+# The bench at two and eight lanes on the released RTL
+lanes:
+	python3 tests/lanes/run.py 2
+	python3 tests/lanes/run.py 8
+
+# Equivalence proofs of the surviving mutants. The CFAR one is undecided
+# after its time limit, so this target fails and CI runs the other two.
+proofs:
+	python3 tests/proofs/run.py
+
+proofs-ci:
+	python3 tests/proofs/run.py burst_request coef_capture
+
+ci: test-model bench eco-bench-ci lanes proofs-ci ci-flow early
 
 # ---------------------------------------------------------------------------
 # Hand-off views

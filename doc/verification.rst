@@ -57,11 +57,41 @@ registered operands and pair-stage sums (design review, findings 33 and
 they were 2,090 and 22,295, and before that change (commit 371f065) 2,088
 and 22,271.
 
-The bench runs at four lanes only. At eight lanes, which the requirements
-allow, a branch-unit word arrives in the very cycle before it is needed,
-so one more cycle of read latency would pass every bench run at four
-lanes and break eight. A throwaway monitor showed exactly that on a
-scratch copy, but no committed check covers the eight-lane margin.
+The sign-off command runs the bench at the default of four lanes.
+``tests/lanes/run.py LANES`` builds the same bench with Verilator at two or
+eight lanes, with only the default of ``LANES`` changed in a copy of the
+RTL, and runs all nine runs. Every output beat is compared with the
+model's beat at any lane count. The bench also holds each measured burst
+to 3,000 cycles, which two lanes miss by design (block specification,
+section 5), so at two lanes the six runs that measure bursts are expected
+to fail on that bound. The script accepts such a run only when every
+failure that it prints is a burst-bound failure, and it fails when an
+expected miss passes. The runs below were made at commit 8fd29ae with
+four threads. Their times are the build and then the nine runs together.
+
+.. table:: Bench runs at other lane counts
+
+   ===  =====  ===================  ==============================================  ============  ===============  ==========
+   Run  LANES  RTL                  Result                                          burst_cycles  timeslot_cycles  Seconds
+   ===  =====  ===================  ==============================================  ============  ===============  ==========
+   L1   4      Release              9 pass                                          2,094         22,339           38 + 8
+   L2   2      Release              3 pass, 6 expected misses on the burst bound    3,284         35,429           15 + 9
+   L3   8      Release              9 pass                                          1,500         15,805           156 + 6
+   L4   8      Branch word late     9 fail on the first output beat                 1,500         15,805           154 + 6
+   L5   4      Branch word late     9 pass                                          2,094         22,339           28 + 7
+   L6   2      Branch word late     As L2                                           3,284         35,429           14 + 7
+   ===  =====  ===================  ==============================================  ============  ===============  ==========
+
+L1 gives the figures of the sign-off command's bench check. The late
+branch word is ``tests/lanes/branch_word_late.patch``, which the script
+applies to its copy of the RTL with ``--patch``. It registers the branch
+unit's valid strobe and read data once more, so that a word arrives six
+cycles after its request, one more than eight lanes hide (block
+specification, section 4.1). Eight lanes then fail in every run, while
+four and two lanes pass as on the release, so run L3 is the check that
+holds the eight-lane margin. A patch that inverted bit 0 of every decision
+word, applied in the same way, made the two-lane script fail in all nine
+runs, the six expected misses included (run L7).
 
 3. Coverage and mutants
 =======================
@@ -75,30 +105,94 @@ the unreachable default arms of three state machines and one arm in the
 output unit.
 
 Its mutant check caught 28 of 30 mutants over all modules and 19 of 20 in
-control logic at commits 0a0f404 and e0e6bdf, and in the CI check of
-commit bbb1058. Three mutants survive in the draw, the same three in each,
-and each was examined.
+control logic at commits 0a0f404 and e0e6bdf, in the CI check of commit
+bbb1058, and at commit 8fd29ae (run M1, the command of ``make bench``).
+Three mutants survive in the draw, the same three in each, and the
+command's own proof of each stayed undecided.
+
+``tests/proofs/run.py`` proves each survivor equivalent to the release on a
+miter. The script makes the mutant's copy of the module from ``rtl/`` at
+run time, renamed, and the miter drives both copies with the same inputs
+and compares every output in every cycle, valid or not. SBY proves the
+miter with ABC's PDR. Before that, ``tests/proofs/clock_gates.py`` moves
+every flop behind a clock gate to the core clock with the gate's enable,
+which is what the gate's latch delivers at a rising edge, so that each
+proof step is one clock cycle. The SRAM macros are modelled without an
+array. A read returns a free word that both copies of a macro share, which
+is sound only while both copies write alike and the mutant reads the same
+address in every cycle in which the original reads, and every miter asserts
+both. Every register starts at zero, as in the command's own proofs, and
+``rst_n`` starts low. A read outside an array (``coefficient_words`` has 11
+entries for a 4-bit index) returns zero in both copies, because a free
+value in each would make the copies differ where two netlists of the same
+RTL cannot. A proof counts only as PASS, so a time-out or an undecided
+proof fails the script. With ``--bad`` the script uses a non-equivalent
+edit of the same line instead, and every proof must then fail.
+
+The miters rest on the assumptions below, each kept by the RTL around the
+module or stated in the specifications.
+
+.. table:: Proof assumptions
+
+   ===  ==================================================  ===========  ==============================================
+   No.  Assumption                                          Proofs       Where the design keeps it
+   ===  ==================================================  ===========  ==============================================
+   A1   ``test_mode`` is 0                                  All          Interface specification, section 1
+   A2   Every input changes only at a rising edge of        All          Every input of the three modules comes from
+        ``clk``                                                          flops of the core clock, some through logic
+   A3   The processing half is the half that is not being   Burst        ``acic_sequencer`` drives ``proc_half`` as
+        filled                                                           ``~fill_half``, interface specification,
+                                                                         section 5.2
+   A4   At most one of the three clients requests in a      Burst        Interface specification, section 5.2
+        cycle
+   A5   The estimator's read valid follows its request by   CFAR         ``read_client`` of ``acic_burst_mem``, block
+        five cycles                                                      specification, section 4.1
+   A6   The estimator is started only after its own done    CFAR         ``acic_sequencer`` starts it only on entering
+        or after reset                                                   ``EstimatePass1`` or ``EstimatePass2``
+   ===  ==================================================  ===========  ==============================================
+
+The proofs were run at commit 8fd29ae. Run P1 is ``python3
+tests/proofs/run.py``, which fails because the CFAR proof reaches its
+600 s limit. P2 is the CFAR prove task with ``abc scorr; pdr`` and a limit
+of 1,500 s, and P3 is ``sby -f cfar_decided.sby bounded`` in
+``tests/proofs`` after P1 had made the mutant copy, which took 12 min 54 s.
+P5 is a Verilator run of the CFAR miter with ``start``, ``coef_grant`` and
+``coef_valid`` held high, which set ``decided`` in cycle 148, finished the
+taps in cycle 162 and raised ``done`` in cycle 163. P2 and P5 used scratch
+copies of the files. The results are listed below.
 
 .. table:: Surviving mutants
 
-   ===================================  ==========================================================================
-   Mutant                               Why no port shows it
-   ===================================  ==========================================================================
-   CFAR ``decided`` set one cycle late  The flag only joins the tap pipeline's end, which comes ten cycles later
-                                        in every pass, because neither memory the estimator reads can stall it.
-                                        This rests on that argument and on a probe of all 142 first passes of
-                                        the runs, not on a proof.
-   ``u_coef`` capture on every cycle    The macro's output changes only on a read, so extra captures reload the
-                                        same value. A Yosys induction proof on a small miter holds.
-   Burst memory request stuck high      Extra reads of the macro in process reload its capture register, but
-                                        the pair register samples it only in the cycle that a read's tag
-                                        names, which holds the requested word, and the extra reads carry no
-                                        tag. On the RTL before commit 14d653b an induction proof held under
-                                        four assumptions that the sequencer keeps (carriers 0 to 11, halves
-                                        complementary, one client at a time, carrier fixed while reads are in
-                                        flight). The proof was not rerun on the port-register RTL, so there
-                                        it rests on the argument above.
-   ===================================  ==========================================================================
+   =====================================  ============================================================================
+   Mutant (sign-off command's edit)       Result
+   =====================================  ============================================================================
+   Burst memory request stuck high        PASS in 24 s under A1 to A4 (P1). Extra reads of the macro in process
+   (``request`` is 1, ``acic_burst_mem``  reload its capture register, but a pair register samples it only in the
+   line 51)                               cycle that a read's tag names. Without A3 or A4 a read can be lost to a write,
+                                          and the pair register then takes the word of an extra read, as trial
+                                          runs of PDR showed by counterexample. Carriers 12 to 15 and a carrier
+                                          that changes while reads are in flight need no assumption.
+   ``u_coef`` capture on every cycle      PASS in 1 s under A1 and A2 (P1). The macro's output changes only on a
+   (``read_pending`` is ``~write``,       read, so extra captures reload the same word.
+   ``acic_sram_256x32`` line 44)
+   CFAR ``decided`` set early (set in     Not proved. PDR was undecided on the estimator miter under A1, A2, A5
+   every cycle after the clear except     and A6 after 600 s (P1), and after 1,500 s with ABC's signal
+   that of the last energy,               correspondence first (P2). The bounded task of the same miter (P3)
+   ``acic_cfar`` line 101)                found no difference in the first 200 cycles from reset, which take in
+                                          the whole first pass and the start of the second. The flag only joins
+                                          ``done`` once the taps are finished, which comes 14 cycles after the CFAR
+                                          test ends when the coefficients return at once (P5), and later when
+                                          they wait, because the burst memory cannot stall the estimator. Beyond
+                                          the bound the equivalence rests on that argument.
+   =====================================  ============================================================================
+
+With ``--bad`` (run P4) the burst memory proof failed in 3 s on request
+stuck low, at the assertion that the mutant reads wherever the original
+reads, and the coefficient proof failed in 1 s on capture stuck low, at the
+comparison of ``read_data``. The CFAR proof was not run with ``--bad``,
+because its counterexample lies past cycle 160. ``tests/proofs/run.py``
+lists the CFAR proof as not proved until a proof closes, and the mutant
+stays a survivor of the sign-off command's draw.
 
 4. What is not covered here
 ===========================
