@@ -164,9 +164,9 @@ fault found in the RTL (run record R12).
         beside the capture nets to the pair registers, about             a channel leave by the mouth instead of 120.
         270 horizontal nets across one cut of a channel, and
         global routing leaves 97 overflow there (R11).
-   32   The capture registers beside the read pins drive       Moderate  Open. Candidates are a stronger capture flop or a buffer    Sign-off run S3
-        their channel to the pair registers at the mouth, up             at the capture, both within the channel fence.
-        to 567 fF against the 300 fF limit (S3).
+   32   The capture registers beside the read pins drive       Moderate  The timing ECO buffers every output over or within 15% of   Sign-off runs S3 (567 fF) and
+        their channel to the pair registers at the mouth, up             its capacitance limit at its driver (commit cd053f1). The   S20 (263.9 fF, no pin over a
+        to 567 fF against the 300 fF limit (S3).                         worst pin in S20 is ``u_burst_mem.pair_rdata[20]``.         limit)
    33   Setup at the slow corner misses by 1.60 ns at the      Moderate  The sample is selected from the working word and index of   Testbench, all nine runs, burst
         placement of R12, from ``sample_index[1]`` through               the next cycle and registered, one copy a dot kept apart    2,094 and timeslot 22,339
         the 3:1 sample select and its fanout (3.35 ns) into              in synthesis. Each dot's tap is selected by the next cycle  cycles; placement of trial T8
@@ -188,4 +188,66 @@ fault found in the RTL (run record R12).
         ns against 6.67 ns. The pair stage ahead of it misses
         by 0.188 ns on the same placement, so the add cannot
         simply move there.
+   ===  =====================================================  ========  ==========================================================  ===============================
+
+6. Review of the release 1.1 change
+===================================
+
+The release 1.1 patch (RTL, model, testbench and expected cases) and the
+text that the change adds to the specification and the interface
+specification were read against the interface specification by a reviewer
+new to the change. The count was traced cycle by cycle through the
+traceback and the output stream for a weak first decision d(3), a weak
+d(144) (the item that pass 2 packs first, from the tail reliability),
+reliabilities of exactly 3 and 4, counts of 0 and 116, the next pass
+starting in the cycle after ``done``, a pass 2 that waits for the output
+stream, a core reset in mid-burst, a reconfiguration, a stalled quality
+word, and two and eight lanes. In each case the count is cleared, advanced
+and captured under the same conditions as the reliability sum, and it never
+exceeds 116, so its seven bits cannot wrap. The model counts the same 116
+reliabilities that it packs into beats 0 to 19, and in every expected burst
+of the nine cases the count equals the number of weak reliabilities in
+those beats.
+
+The runs below were made on the patched copy of the sources.
+
+.. table:: Runs of the release 1.1 review
+
+   ==============================================  ================================================================
+   Run                                             Result
+   ==============================================  ================================================================
+   Sign-off bench, release 1.1 configuration       9 of 9 runs pass, burst 2,094 and timeslot 22,339 cycles as in
+                                                   release 1.0
+   Model unit tests                                36 pass
+   Bench built at eight lanes                      9 of 9 runs pass, burst 1,500 and timeslot 15,805 cycles
+   Bench built at two lanes                        3 runs pass, and the 6 runs that measure bursts fail only on the
+                                                   burst bound, as at release 1.0
+   Bench with the first packed item left out of    8 of 9 runs fail on the quality word, ``workload`` among them
+   the count
+   Scratch unit bench of the traceback, the        No beat differs from an independent traceback in 4,734 to 4,756
+   output stream and the survivor memory, not      random bursts at each of two, four and eight lanes, with random
+   kept                                            backpressure and 234 to 250 core resets, each within 400
+                                                   cycles of the start of a pass 2
+   Same unit bench with three deliberate faults    Each fault fails (threshold at 4 included, first packed item
+                                                   not counted, count not cleared at the start of a pass)
+   ==============================================  ================================================================
+
+No fault was found in the RTL, the model, the testbench or the expected
+cases. The new text gives the bits, the threshold, the range and what
+release 1.0 sends. The count appears only in a quality word, so it needs no
+reset value. The gate-level change, its scan chains, coverage and mutants
+were not part of this review. The one fault found lies in what the
+specification leaves to the chip top, as the table below gives.
+
+.. table:: Findings on the release 1.1 change
+
+   ===  =====================================================  ========  ==========================================================  ===============================
+   No.  Failing case                                           Severity  Fix                                                         Covered by
+   ===  =====================================================  ========  ==========================================================  ===============================
+   36   A decoder built for release 1.1 reads output burst 3   Minor     None in the block, because the change keeps every port      None
+        of ``workload`` from release 1.0 as 0x05BF0013, a                and register. The chip top must set up its decoder for the
+        valid 1.1 word with no weak decision, while the burst            release whose views it integrates.
+        has two (0x05BF0053 in release 1.1). Ports, registers
+        and the ID read the same in both releases, so nothing
+        at the block tells the decoder which one it reads.
    ===  =====================================================  ========  ==========================================================  ===============================

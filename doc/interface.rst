@@ -95,6 +95,8 @@ in bits 5k + 4 to 5k + 1. Unused bits are zero. Beat 20 is the quality word,
 with TLAST. TUSER repeats the burst's carrier in bits 3:0 and its timeslot in
 bits 6:4, with bit 7 zero.
 
+The quality word of release 1.1 is laid out as in the following table.
+
 .. table:: Quality word
 
    ======  ===========================================================
@@ -102,10 +104,15 @@ bits 6:4, with bit 7 zero.
    ======  ===========================================================
    3:0     Matrix set that the burst used
    4       Interferer detected by the CFAR test
-   15:5    Zero
+   11:5    Number of the 116 decisions whose reliability is below 4
+   15:12   Zero
    26:16   Sum of the 116 reliabilities
    31:27   Zero
    ======  ===========================================================
+
+The count in bits 11:5 runs from 0 to 116 and covers exactly the decisions
+whose reliabilities make up the sum in bits 26:16. Release 1.0 sends zeros
+in bits 15:5, and its other fields are those of release 1.1.
 
 Output beats leave in the order in which bursts are processed. A low
 ``m_axis_tready`` stalls the output, and processing continues until the

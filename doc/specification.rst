@@ -81,7 +81,7 @@ all shifts of signed values are arithmetic (floor).
    =============================  ===========================================
 
 Rounding to nearest with ties away from zero of x / 2^s is written
-``round(x, s)`` and equals sign(x) * floor((|x| + 2^(s-1)) / 2^s).
+``round(x, s)`` and equals ``sign(x) * floor((abs(x) + 2^(s-1)) / 2^s)``.
 ``sat(x, n)`` clamps x to the n-bit signed range.
 
 3.2 Pass-1 estimate
@@ -196,7 +196,7 @@ Metrics start and compare as in pass 1, and the lower x wins a tie.
 The reliability of d(n-3), the oldest bit of the new state, is formed at
 each step n from 3 to 147. With m0 the least new metric among states whose
 bit 3 is 0, and m1 that among states whose bit 3 is 1 (each found by the
-scan of section 3.5), the reliability is min(|D| / 64, 15), where D is
+scan of section 3.5), the reliability is ``min(abs(D) / 64, 15)``, where D is
 (m0 - m1) mod 2^16 read as a 16-bit signed number and the division is
 floor.
 
@@ -206,6 +206,14 @@ floor.
 The 116 data decisions are d(3) to d(60) and d(87) to d(144), in that order,
 each with its reliability. The quality word follows them. Its layout is in
 the interface specification.
+
+From release 1.1 the quality word also counts the decisions of low
+reliability, so that the channel decoder can flag a bad frame without
+summing the reliabilities itself. The count is formed in the traceback
+beside the reliability sum, from the same 116 decisions, and its threshold
+and bits are given in the interface specification. Release 1.0 sends zeros
+in those bits. No port, register, beat order or cycle count differs between
+the two releases.
 
 4. Memories
 ===========
