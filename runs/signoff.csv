@@ -16,3 +16,20 @@ acic,setup_slack_ns,0.033
 acic,synth_cells,38921
 acic,timed_endpoints,33121
 acic,wire_length_um,3.39632e+06
+acic_eco,bench_burst_cycles,2094
+acic_eco,bench_timeslot_cycles,22339
+acic_eco,bench_traffic_end_ns,440201
+acic_eco,bench_traffic_start_ns,19885
+acic_eco,cell_area_um2,960400
+acic_eco,core_area_um2,2.61025e+06
+acic_eco,die_area_um2,2.68609e+06
+acic_eco,die_aspect,1.50013
+acic_eco,excepted_endpoints,0
+acic_eco,exceptions,5
+acic_eco,hold_slack_ns,0.035029
+acic_eco,period_ns,7.3
+acic_eco,power_mw,41.6376
+acic_eco,setup_slack_ns,0.033002
+acic_eco,synth_cells,38989
+acic_eco,timed_endpoints,33184
+acic_eco,wire_length_um,3.40654e+06

@@ -66,8 +66,38 @@ reason = "the interface specification fixes these bits at zero: TUSER bit 7, and
 [frozen]
 start  = "build/acic/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "filled in from the first run"
+# Placement: the 14 gates that formed bits 11:5 of release 1.0's quality
+# word (read data and the SECOND state) feed nothing once those bits take
+# the count, and are removed. Clock tree: the 14 new flops join leaf nets.
+except = [
+          "_52918_", "_52919_", "_52920_", "_52921_", "_52922_", "_52923_", "_52924_",
+          "_52925_", "_52926_", "_52927_", "_52928_", "_52929_", "_52930_", "_52931_",
+          "u_detector.u_stream_out.active[23]$_DFF_P_", "u_detector.u_stream_out.active[24]$_DFF_P_",
+          "u_detector.u_stream_out.active[25]$_DFF_P_", "u_detector.u_stream_out.active[26]$_DFF_P_",
+          "u_detector.u_stream_out.active[27]$_DFF_P_", "u_detector.u_stream_out.active[28]$_DFF_P_",
+          "u_detector.u_stream_out.active[29]$_DFF_P_", "u_detector.u_stream_out.weak_count[0]$_DFFE_PN0P_",
+          "u_detector.u_stream_out.weak_count[1]$_DFFE_PN0P_", "u_detector.u_stream_out.weak_count[2]$_DFFE_PN0P_",
+          "u_detector.u_stream_out.weak_count[3]$_DFFE_PN0P_", "u_detector.u_stream_out.weak_count[4]$_DFFE_PN0P_",
+          "u_detector.u_stream_out.weak_count[5]$_DFFE_PN0P_", "u_detector.u_stream_out.weak_count[6]$_DFFE_PN0P_",
+]
+reason = "the change removes the 14 gates of release 1.0's quality word bits 11:5, which then feed nothing, and adds 14 flops to the clock tree: the weak-decision count and its capture in the quality word"
+
+# Size of the change, from the cone plan of flow/eco_cones.py: 40 copied
+# gates and 14 new flops (54 cells) with 210 signal pins, and 7 register
+# inputs joined to new signals. Hold and sizing may add half as many cells
+# again, no start cell may move, and at most one net per signal pin of the
+# change is routed again.
+[[goal]]
+figure = "cells_added"
+max = 81
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 217
 
 # Hand-off views
 [[rebuilt]]
