@@ -245,7 +245,7 @@ check-current-density-eco: $(ECO_DIR)/6_final.odb
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS  = 8
 # Two sign-off runs go side by side in make signoff
-SIGNOFF_RUN_JOBS = 7
+SIGNOFF_RUN_JOBS = 6
 
 test-model:
 	python3 -m pytest model -q
@@ -328,6 +328,7 @@ endef
 
 # The own checks of one final design: its build folder and the floorplan
 # that its utilization is counted from.
+STACK_DRC_THREADS ?= $(THREADS)
 define check_layout
 	@mkdir -p $(1)/logs
 	@status=0; \
@@ -346,7 +347,7 @@ define check_layout
 	done; \
 	python3 scripts/scan_shift.py --netlist $(1)/final.v --chains $(1)/scan_chains.txt --work $(1)/scan_shift > $(1)/logs/check_scan_shift.log 2>&1 \
 	    || { echo "FAIL scan shift"; status=1; }; \
-	python3 scripts/reset_x.py --netlist $(1)/final.v > $(1)/logs/check_reset_x.log 2>&1 \
+	python3 scripts/reset_x.py --netlist $(1)/final.v --work $(1)/reset_x > $(1)/logs/check_reset_x.log 2>&1 \
 	    || { echo "FAIL unknown outputs after reset"; status=1; }; \
 	python3 scripts/check_views.py --views $(1)/views --def $(1)/final.def > $(1)/logs/check_views.log 2>&1 \
 	    || { echo "FAIL hand-off views"; status=1; }; \
@@ -354,7 +355,7 @@ define check_layout
 	    || { echo "FAIL antenna figures of the abstract"; status=1; }; \
 	CHECK_ODB=$(1)/6_final.odb CHECK_CHAINS=$(1)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl > $(1)/logs/check_floorplan_final.log 2>&1 \
 	    || { echo "FAIL floorplan and fences on the final database"; status=1; }; \
-	$${PYTHON_EXE:-python3} scripts/check_stack_drc.py $(1)/final.gds --work $(1)/stack_drc --threads $(THREADS) \
+	$${PYTHON_EXE:-python3} scripts/check_stack_drc.py $(1)/final.gds --work $(1)/stack_drc --threads $(STACK_DRC_THREADS) \
 	    > $(1)/logs/check_stack_drc.log 2>&1 || { echo "FAIL DRC of the merged burst SRAM stack"; status=1; }; \
 	tail -n 3 $(1)/logs/check_*.log; \
 	exit $$status
@@ -369,10 +370,11 @@ check-layout: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 # Sign-off: the whole design from a clean checkout, then every check
 # ---------------------------------------------------------------------------
-# Both releases are built, and the sign-off command runs on both
-# configurations side by side, then the own checks on both databases.
-# Only SIGNOFF PASS on both and every own check passing end without an
-# error.
+# Both releases are built. The sign-off command runs on both
+# configurations side by side, and the own checks of both databases beside
+# them with two threads each for the stack DRC, so that the runs together
+# fill the cores. Only SIGNOFF PASS on both and every own check passing
+# end without an error.
 SIGNOFF_LOG     := $(LOGS)/signoff.log
 OWN_LOG         := $(LOGS)/own_checks.log
 ECO_SIGNOFF_LOG := $(ECO_DIR)/logs/signoff.log
@@ -382,14 +384,16 @@ signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
 	$(SIGNOFF) run signoff/acic_eco.toml -j $(SIGNOFF_RUN_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
+	$(MAKE) check-layout STACK_DRC_THREADS=2 > $(OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) check-layout-eco STACK_DRC_THREADS=2 > $(ECO_OWN_LOG) 2>&1 & own_eco=$$!; \
 	wait $$release; wait $$eco; \
 	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: release 1.0's verdict is not SIGNOFF PASS"; status=1; }; \
 	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) || { echo "make signoff: release 1.1's verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) check-layout > $(OWN_LOG) 2>&1 || status=1; \
-	$(MAKE) check-layout-eco > $(ECO_OWN_LOG) 2>&1 || status=1; \
 	$(MAKE) check-current-density || status=1; \
 	$(MAKE) check-current-density-eco || status=1; \
+	wait $$own || status=1; \
+	wait $$own_eco || status=1; \
 	echo "own checks, release 1.0"; cat $(OWN_LOG); \
 	echo "own checks, release 1.1"; cat $(ECO_OWN_LOG); \
 	exit $$status
