@@ -128,16 +128,23 @@ The following was not run or is not covered:
   kit's deck there with the SRAM layouts merged, and its 16 markers inside
   the SRAMs also appear in the kit's layout of the SRAM alone.
 - Metal and active density. No density check was run on the block.
-- Antennas at the chip top. The abstract carries no antenna data on its
-  signal pins, so the chip top's antenna check does not see the block's
-  gates.
+- Antennas at the chip top. The abstract of commit bbc13f0 carries no
+  antenna data on its signal pins. Since release 1.1, ``views/acic.lef``
+  is rebuilt with the gate and diffusion areas behind each pin (run R25),
+  and the AMCHUR-ACIC release 1.1 note gives what is still left out.
+- The fast-corner SPEF and the fast timing model of this release hold
+  0.786 times the nominal capacitance instead of 0.88, since
+  ``finish.tcl`` scales each corner from the first extraction. This was
+  found in run record R19, after the release. Release 1.1's parasitics
+  are scaled correctly.
 - Chip-level timing, power and IR drop. The block's IR drop is measured
   with ideal supplies at its TopMetal1 straps.
-- Eight lanes. The testbench runs at four lanes only, and the eight-lane
-  read margin has no committed check.
+- Eight lanes. The testbench ran at four lanes only, and the eight-lane
+  read margin had no committed check. The release 1.1 note, section 6,
+  gives the runs at two and eight lanes made since.
 - Three mutants survive in the sign-off draw (two of 30, and one of 20 in
   control logic). Section 3 of the AMCHUR-ACIC verification notes gives
-  the reason that no port shows each of them.
+  the reason that no port shows each of them, and the proofs made since.
 - ATPG. The scan chains are flushed by the project's own simulation of
   the final netlist, and no fault coverage is claimed.
 - Silicon. Every figure comes from the tools named above.
