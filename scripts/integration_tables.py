@@ -676,11 +676,13 @@ def signoff_tables(signoff, run):
 
     power = check_of(report, path, "power")
     status, text = item_text(power, path, "power", "total")
-    match = re.match(r"^\S+ mW on the run (\S+), mode (\S+), corner (\S+)$", text)
-    if not match:
+    # The run is named by its plusargs, which release 1.1 gives with spaces
+    match = re.match(r"^\S+ mW on the run (.+), mode (\S+), corner (\S+)$", text)
+    test = re.search(r"(?:^|[ ,+])test=([^ ,]+)", match.group(1)) if match else None
+    if not match or not test:
         raise InputError(f"{path}: cannot parse checks.power total '{text}'")
-    test, mode, corner = match.groups()
-    test = test.split("=", 1)[-1]
+    test = test.group(1)
+    mode, corner = match.group(2), match.group(3)
     rows = [[name, f"{figure(report, path, key):.3f} mW"] for name, key in SIGNOFF_POWER]
     rows += [["Activity window", f"{figure(report, path, 'workload_ns') / 1000:.1f} us"],
              ["Energy in the window", f"{figure(report, path, 'workload_energy_nj') / 1000:.2f} uJ"]]
