@@ -146,3 +146,30 @@ signal pins, and 7 register inputs joined to new signals.
   command's copy (run record R19). The sign-off figures are S23's.
 - The functional cones were found by simulation. Only the sign-off
   equivalence check proves them, and it passed in S23.
+
+5. Release build R26
+====================
+
+R26 is a clean clone in which ``make views`` built release 1.0 at commit
+9409210 (E16: -0.245 ns, TNS -1.335 ns, fast hold +0.019 ns). Its final
+database and netlist equal R25's to the byte, and its views equal the
+committed ones. The clone was then brought to commit 8cda0a0, whose
+inputs for those stages are the same by content, and ``make signoff``
+built release 1.1 (F2) and ran every check. F2's ECO database, final
+database, netlist and scan chains equal F1's to the byte, and its views
+equal those committed in ``views/release_1_1/``. The verdicts are below.
+
+.. table:: Sign-off runs of the release build
+
+   ====  ========================================  ============  ==============================
+   Run   Configuration                             Verdict       Setup / hold, ns
+   ====  ========================================  ============  ==============================
+   S24   release 1.0, ``make signoff``             SIGNOFF PASS  +0.033 / +0.035
+   S25   release 1.1, ``make signoff``             SIGNOFF PASS  +0.033 / +0.035
+   S26   release 1.1, ``--release``, on F1         SIGNOFF PASS  +0.033 / +0.035
+   ====  ========================================  ============  ==============================
+
+Every own check of both releases passed in R26, the current density of
+each included. S26 ran in the project's own folder at commit 8cda0a0, so
+its lock check ran and passed, and so did its goals and recorded
+figures.

@@ -107,6 +107,15 @@ area reported by ``report_design_area``, SRAMs included.
    E14   bbc13f0   R24 ECO, release build               ECO           -0.245      -1.335     +0.019      .           0      .
    S20   bbc13f0   R24 make signoff                     Sign-off      +0.033      0          +0.035      .           0      1,617,292
    S21   bbc13f0   R24 --release                        Sign-off      +0.033      0          +0.035      .           0      .
+   E15   8fd29ae   R25 ECO, release 1.0 rebuilt         ECO           -0.245      -1.335     +0.019      .           0      .
+   S22   8fd29ae   R25 slack only                       Sign-off      +0.033      .          +0.035      .           .      .
+   F1    9409210   R25 release 1.1 ECO, by hand         Function ECO  +2.104      .          +0.091      .           0      .
+   S23   1ca0857   F1 full, --record, no exceptions     Sign-off      +0.033      0          +0.035      .           0      1,618,460
+   E16   9409210   R26 ECO, release 1.0                 ECO           -0.245      -1.335     +0.019      .           0      .
+   F2    8cda0a0   R26 release 1.1 ECO                  Function ECO  +2.104      .          +0.091      .           0      .
+   S24   8cda0a0   R26 make signoff, release 1.0        Sign-off      +0.033      0          +0.035      .           0      1,617,292
+   S25   8cda0a0   R26 make signoff, release 1.1        Sign-off      +0.033      0          +0.035      .           0      1,618,460
+   S26   8cda0a0   F1 --release, release 1.1            Sign-off      +0.033      0          +0.035      .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -186,6 +195,21 @@ from a clean clone of bbc13f0 into an empty build folder at eight
 threads, the release build. The area of S19 and S20 is the standard
 cells and SRAMs of the final database.
 
+E15 to S26 form R25 and R26 (records R19 to R21). R25 is ``make views`` of
+commit 8fd29ae into an empty build folder at eight threads; its release
+1.0 stages gave E14's figures to the last digit and its views R24's to
+the byte. S22 is the sign-off command's slack check alone on R25. F1 is
+release 1.1's ECO stage on R25's final database, run by hand and then
+finished by ``make eco-final eco-views``; its timing is that of the
+change's own endpoints on placement parasitics. S23 is the full sign-off
+of F1 with ``--record``, which failed only ``frozen`` before the
+exceptions were listed. R26 is a clean clone whose release 1.0 stages
+``make views`` built at commit 9409210, equal to R25's to the byte, and
+which was then brought to the release commit for ``make signoff``: F2,
+S24 and S25. S26 is ``--release`` on release 1.1's configuration, run on
+F1. The area of S23 to S25 is the standard cells and SRAMs of the final
+database.
+
 2. Records
 ==========
 
@@ -207,3 +231,6 @@ cells and SRAMs of the final database.
 - R16, The ECO's second round on the first round's extraction (R18 and R19)
 - R17, Rebuild from a clean clone and the ECO's capacitance margin (R20 and R21)
 - R18, The ECO's rounds in sessions of their own, and the release build (R22 to R24)
+- R19, The ECO's own timing against sign-off's timing (R25)
+- R20, Long legalization moves (R25)
+- R21, Release 1.1 as a functional ECO on release 1.0 (R25 and R26)

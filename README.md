@@ -6,7 +6,9 @@ interfering channel of every normal burst from the training sequence, tests
 for an interferer with a cell-averaging CFAR detector, cancels the
 interferer with a joint 16-state trellis and decodes the cleaned burst with
 a second trellis. The block is hardened as one flat IHP SG13G2 level named
-`acic` at 137 MHz, with eight SRAM macros.
+`acic` at 137 MHz, with eight SRAM macros. Release 1.1 adds the count of
+weak decisions to the quality word, as a functional ECO on release 1.0's
+routed database.
 
 ![Placed acic by unit](runs/acic_placement.png)
 
@@ -15,59 +17,69 @@ The picture shows the placement of R15, drawn from its database by
 SRAM stack on the west with its three channel fences, the coefficient
 SRAM on the north edge, the survivor SRAM on the south edge, and the
 register file and ACS lanes in their region at the centre of the logic
-area. R24 rebuilt the same placement to the figure (-0.451 ns, TNS
--20.654 ns at placement). The routed layout of R24 is
+area. R24 and R26 rebuilt the same placement to the figure (-0.451 ns,
+TNS -20.654 ns at placement). The routed layout of release 1.1 (R26) is
 `runs/acic_layout.png`.
 
 ## Targets and results
 
 The table below compares the specification's targets with the figures of
-R24, the release build, and its sign-off run S20. R24 is `make signoff`
-from a clean clone of commit bbc13f0 into an empty build folder, with no
-override, at eight threads. Its views came out equal to the byte to those
-committed from R23, whose stages it repeats. The runs are described in
-`runs/` (R18 gives R22 to R24).
+release 1.1, from run R26 and its sign-off run S25. R26 is `make signoff`
+at eight threads in a clean clone, with no override. Its release 1.0
+stages were built by `make views` in that clone at commit 9409210, whose
+inputs for them equal the release commit's, and equal R24's and R25's
+to the byte. The clone was then brought to the release commit for
+`make signoff`. Release 1.0's own figures (R24, S20) are the same
+wherever the table does not give both. The runs are described in `runs/`
+(R18 gives R22 to R24, R21 gives R25 and R26).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst cycles, four lanes | at most 3,000 | 2,094 | sign-off run S20 |
-| Timeslot cycles | at most 36,000 | 22,339 | sign-off run S20 |
-| Bit-exact against the model | all runs | 9 of 9 runs pass | sign-off run S20 |
-| Line and branch coverage | 90% | 99.75% and 99.32% | sign-off run S20 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | sign-off run S20 |
-| Lanes | 2 to 8, lowest that meets the bounds | 4 (two lanes: 3,278 burst cycles at commit 1705e0e) | R01 |
-| Standard cells | planned about 31,000 as placed | 38,901 synthesized; 51,533 in the final database without fill (38,911 logic, 2,776 ties, 5,190 repair buffers of which 32 are the ECO's buffers on extracted misses and near limits, 3,648 clock-tree cells of which 115 are the ECO's late-clock buffers, 742 hold cells, 258 diodes, 8 scan output buffers) | R15, R24 |
-| Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | R24 |
-| Starting utilization | 53% within two points | 54.97%, final 61.96% | own check, R24 |
-| Global-route overflow | none before detailed routing | 0 | R24 |
-| Setup, func, slow / typ / fast | met | +0.033 / +1.785 / +2.452 ns | sign-off run S20 |
-| Setup, shift, slow | met | +16.618 ns | sign-off run S20 |
-| Hold, func, slow / typ / fast | met | +0.144 / +0.087 / +0.035 ns (shift the same) | sign-off run S20 |
-| Clock insertion, slow / typ / fast | at most 2.7 ns | 2.551 / 1.625 / 1.102 ns (latest sink) | own check, R24 |
-| Clock skew, slow / typ / fast | within 0.6 ns | 0.575 / 0.345 / 0.219 ns | own check, R24 |
-| Hold buffers | under 8% of cell area | 1.26% (742 cells) | own check, R24 |
-| Slew, capacitance and fanout | within limits | no pin over; worst capacitance 263.9 fF against 300 fF | sign-off run S20 |
-| Antennas | none | none | sign-off run S20 |
-| Routing and parasitics | no open, no unannotated net | none | sign-off run S20 |
-| DRC | clean | clean (SRAMs as black boxes, density not checked) | sign-off run S20 |
-| Merged SRAM stack DRC | clean | clean at the stack (16 markers inside the SRAMs, as in the kit layout alone) | own check, R24 |
-| LVS | clean | clean (SRAMs as black boxes) | sign-off run S20 |
-| Static IR drop, VDD / VSS | within 3% | 0.100% / 0.092% | sign-off run S20 |
-| Power at the workload | reported | 41.6 mW (typical corner) | sign-off run S20 |
-| DC current density | within the technology LEF | within limits | own check, R24 |
-| Equivalence with the synthesized netlist, gate-level simulation | pass | pass | sign-off run S20 |
-| Final netlist against the RTL | pass | pass (110 of 25,124 compare points on random cycles) | sign-off run S20 |
+| Burst cycles, four lanes | at most 3,000 | 2,094 | S25 |
+| Timeslot cycles | at most 36,000 | 22,339 | S25 |
+| Bit-exact against the model | all runs | 9 of 9 runs pass | S25 |
+| Line and branch coverage | 90% | 99.76% and 99.32% | S25 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S25 |
+| Lanes | 2 to 8, lowest that meets the bounds | 4; at two lanes the burst takes 3,284 cycles, at eight 1,500 | R01, lane runs L2 and L3 |
+| Standard cells | planned about 31,000 as placed | 38,989 synthesized (38,901 in release 1.0); 51,576 in the final database without fill (51,533 in release 1.0) | R26, R24 |
+| Size of the change | goals 81 added, 0 moved, 217 nets rerouted | 55 added, 14 removed, 0 resized, 0 moved, 162 nets rerouted | S25 |
+| Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | R26 |
+| Starting utilization | 53% within two points | 54.97%, final 62.00% | own check, R26 |
+| Global-route overflow | none before detailed routing | 0 | R26 |
+| Setup, func, slow / typ / fast | met | +0.033 / +1.784 / +2.451 ns | S25 |
+| Setup, shift, slow | met | +16.617 ns | S25 |
+| Hold, func, slow / typ / fast | met | +0.145 / +0.087 / +0.035 ns (shift the same) | S25 |
+| Clock insertion, slow / typ / fast | at most 2.7 ns | 2.551 / 1.625 / 1.120 ns (latest sink) | own check, R26 |
+| Clock skew, slow / typ / fast | within 0.6 ns | 0.575 / 0.345 / 0.220 ns | own check, R26 |
+| Hold buffers | under 8% of cell area | 1.26% (743 cells) | own check, R26 |
+| Slew, capacitance and fanout | within limits | no pin over; worst capacitance 263.9 fF against 300 fF | S25 |
+| Antennas | none | none | S25 |
+| Routing and parasitics | no open, no unannotated net | none | S25 |
+| DRC | clean | clean (SRAMs as black boxes, density not checked) | S25 |
+| Merged SRAM stack DRC | clean | clean at the stack (16 markers inside the SRAMs, as in the kit layout alone) | own check, R26 |
+| LVS | clean | clean (SRAMs as black boxes) | S25 |
+| Static IR drop, VDD / VSS | within 3% | 0.100% / 0.092% | S25 |
+| Power at the workload | reported | 41.6 mW (typical corner) | S25 |
+| DC current density | within the technology LEF | within limits | own check, R26 |
+| Equivalence with the synthesized patched RTL, gate-level simulation | pass | pass | S25 |
+| Layout kept from release 1.0 | ports, pins, outline, placement, clock tree | kept, but for the 14 removed gates and 14 added flops | S25 |
+| Final netlist against the RTL | pass | pass (113 of 25,166 compare points on random cycles) | S25 |
 
 ## Status
 
-The design is signed off: `make signoff` of R24 ends in SIGNOFF PASS
-(sign-off run S20) with every own check passing, and the pending list is
-empty. The release bars (run S21, `--release`) on the same build pass
-as well. Release 1.0 is commit bbc13f0; `doc/release.rst` gives
-what was run and what was not, and `doc/integration.rst` the figures that
-the chip top needs, from R24. Sign-off reads the SRAMs as black boxes in
-DRC and LVS and checks no metal density; an own check runs the kit's
-deck on the burst SRAM stack with the SRAM layouts merged.
+Both releases are signed off. `make signoff` of R26 ends in SIGNOFF PASS
+for release 1.0 (S24) and release 1.1 (S25), with every own check of both
+passing, and the pending list is empty. The release bars on release 1.1's
+configuration (S26, `--release`) pass as well; S26 ran on F1, whose final
+database equals R26's to the byte. Release 1.1 is commit 8cda0a0, and
+release 1.0 is commit bbc13f0. `doc/release_1_1.rst` and `doc/release.rst`
+give what was run and what was not, and `doc/integration.rst` the figures
+that the chip top needs, from R26. Sign-off reads the SRAMs as black boxes
+in DRC and LVS and checks no metal density; an own check runs the kit's
+deck on the burst SRAM stack with the SRAM layouts merged. `make proofs`
+fails, because the proof of the CFAR `decided` mutant is undecided after
+600 s and holds only to 200 cycles (AMCHUR-ACIC verification notes,
+section 3).
 
 ## Layout of the repository
 
@@ -82,14 +94,15 @@ deck on the burst SRAM stack with the SRAM layouts merged.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, limits and open items |
-| `views/` | LEF abstract and Liberty views of the block, written by `make views` |
+| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, and of release 1.1 in `views/release_1_1/`, written by `make eco-views` |
+| `eco/` | Release 1.1's change as one patch, and its design description |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
 ## Tools
 
 The flow needs Yosys (with its built-in `read_slang`), OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest, the IHP
-SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, and the sign-off command `signoff`,
+Verilator, Icarus Verilog, KLayout, SymbiYosys (for the mutant proofs),
+`patch`, Python 3 with NumPy and pytest, the IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`, and the sign-off command `signoff`,
 which is the project's sign-off: only its SIGNOFF PASS signs the design off.
 
 ## Commands
@@ -99,18 +112,27 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow through placement with the floorplan
-and scan check, and the sign-off command's early run on the placed
-database. `make signoff` builds the design to GDS and its views, runs the
-sign-off command and the project's own checks, and ends with an error
-unless the verdict is SIGNOFF PASS and every own check passes. The stages
+coverage and mutant checks, release 1.1's bench on the patched copy, the
+bench at two and eight lanes (`make lanes`), the two decided mutant
+proofs, the flow through placement with the floorplan and scan check, and
+the sign-off command's early run on the placed database. `make signoff`
+builds release 1.0 to GDS and its views, then release 1.1's ECO on its
+final database and its views, runs the sign-off command on both
+configurations and the project's own checks on both databases, and ends
+with an error unless both verdicts are SIGNOFF PASS and every own check
+passes. `make proofs` runs all three mutant proofs and fails, because the
+CFAR proof is undecided. The stages
 are also targets of their own (`synth`, `floorplan`, `pdn`, `place`, `cts`,
-`global-route`, `route`, `eco`, `finish`, `views`), each rerun when the
+`global-route`, `route`, `eco`, `finish`, `views`, and for release 1.1
+`eco-source`, `eco-synth`, `eco-function`, `eco-final`, `eco-views`), each rerun when the
 content of its inputs changes. `ROUTE_SETUP_REPAIR=0`,
 `ROUTE_ALLOW_OVERFLOW=1` and `ECO_SKIP=1` leave out setup repair at global
 route, the overflow gate and the ECO for a trial, and a run that uses them
 says so; no run whose figures stand in the table above uses any of them.
 The own checks run beside the sign-off command, except the current-density
 check, which reads the command's IR results and follows it.
-R15 and R18 to R24 used eight threads, the default; the trials used three
+The scripts and settings of every stage up to release 1.0's final
+database are those of release 1.0, so `make` rebuilds that database to
+the byte.
+R15 and R18 to R26 used eight threads, the default; the trials used three
 or four, as their records give.
