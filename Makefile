@@ -178,7 +178,7 @@ $(ECO_STAMPS)/source.sha: FORCE
 	$(call stamp,$(ECO_SOURCE_INPUTS))
 
 $(ECO_DIR)/source.done: $(ECO_STAMPS)/source.sha
-	scripts/eco_source.sh $(ECO_SOURCE)
+	scripts/eco_source.sh $(ECO_SOURCE) $(ECO_PATCH)
 	@touch $@
 
 eco-synth: $(ECO_DIR)/synth.v
@@ -238,6 +238,123 @@ check-layout-eco: $(ECO_DIR)/6_final.odb
 
 check-current-density-eco: $(ECO_DIR)/6_final.odb
 	$(call check_current_density,$(ECO_DIR),$(DESIGN)_eco)
+
+# The final timing of a build folder, read as sign-off reads it: each mode
+# at each corner in a session of its own, from the folder's own parasitics.
+define timing_probe
+	@rm -rf $(1)/reports/final_timing
+	@for mode in func shift; do for corner in slow typ fast; do \
+	    DB=$(1)/6_final.odb SPEF=$(1)/$(DESIGN)_$$corner.spef CORNER=$$corner MODE=$$mode OUT=$(1)/reports/final_timing \
+	        $(OPENROAD) scripts/timing_probe.tcl > $(1)/logs/timing_probe_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	@cat $(1)/reports/final_timing/summary_*.txt
+endef
+
+# ---------------------------------------------------------------------------
+# Release 1.2: timing ECO on release 1.1's final database
+# ---------------------------------------------------------------------------
+# Release 1.1's patch and the second patch are applied to a copy of the
+# sources. The changed registers' cones and the squares' restructured cones
+# are planned against release 1.1's final netlist, whose names are the
+# layout's, and copied into release 1.1's final database by eco_function.tcl;
+# eco_timing.tcl then sizes, buffers and delays clocks on the routed
+# database, timed on the kit's Liberty as sign-off times it.
+REL12_DIR     ?= build/$(DESIGN)_rel12
+REL12_STAMPS  := $(REL12_DIR)/stamps
+REL12_SOURCE  := $(REL12_DIR)/source
+REL12_PATCHES := eco/weak_count.patch eco/branch_depth.patch
+# Registers whose cones the second patch restructures without changing
+# their function, one glob a line
+REL12_REBUILD := eco/branch_depth.rebuild
+
+REL12_SOURCE_INPUTS   = scripts/eco_source.sh $(REL12_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/gen_cases.py tests/cases/*/*))
+REL12_SYNTH_INPUTS    = flow/synth.tcl $(SETTINGS) $(REL12_STAMPS)/source.sha
+REL12_PLAN_INPUTS     = flow/eco_cones.py $(REL12_REBUILD) $(ECO_DIR)/final.v $(REL12_DIR)/synth.v
+REL12_FUNCTION_INPUTS = flow/eco_function.tcl flow/scan.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) \
+                        constraints/acic_func.sdc $(REL12_DIR)/eco_plan.json $(ECO_DIR)/6_final.odb $(ECO_DIR)/scan_chains.txt
+REL12_TIMING_INPUTS   = flow/eco_timing.tcl flow/eco_extract.tcl flow/skew.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) \
+                        constraints/acic_func.sdc $(REL12_DIR)/5_2_function.odb
+REL12_FINISH_INPUTS   = flow/finish.tcl flow/stream.py flow/eco_extract.tcl $(SETTINGS) constraints/acic_func.sdc $(REL12_DIR)/5_3_eco.odb
+
+.PHONY: rel12-source rel12-synth rel12-function rel12-timing rel12-final rel12-views rel12-bench \
+        check-layout-rel12 check-current-density-rel12
+
+rel12-source: $(REL12_DIR)/source.done
+
+$(REL12_STAMPS)/source.sha: FORCE
+	$(call stamp,$(REL12_SOURCE_INPUTS))
+
+$(REL12_DIR)/source.done: $(REL12_STAMPS)/source.sha
+	scripts/eco_source.sh $(REL12_SOURCE) $(REL12_PATCHES)
+	@touch $@
+
+rel12-synth: $(REL12_DIR)/synth.v
+
+$(REL12_STAMPS)/synth.sha: $(REL12_DIR)/source.done FORCE
+	$(call stamp,$(REL12_SYNTH_INPUTS))
+
+$(REL12_DIR)/synth.v: $(REL12_STAMPS)/synth.sha
+	@mkdir -p $(REL12_DIR)/logs
+	BUILD_DIR=$(REL12_DIR) RTL_DIR=$(REL12_SOURCE)/rtl $(YOSYS) -c flow/synth.tcl 2>&1 | tee $(REL12_DIR)/logs/synth.log > /dev/null
+	@cat $(REL12_DIR)/reports/synth_units.txt
+
+$(REL12_STAMPS)/plan.sha: $(REL12_DIR)/synth.v $(ECO_DIR)/6_final.odb FORCE
+	$(call stamp,$(REL12_PLAN_INPUTS))
+
+$(REL12_DIR)/eco_plan.json: $(REL12_STAMPS)/plan.sha
+	python3 flow/eco_cones.py --base $(ECO_DIR)/final.v --patched $(REL12_DIR)/synth.v \
+	    --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	    --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    --lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+	    --liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $(foreach glob,$(shell cat $(REL12_REBUILD)),--rebuild '$(glob)') \
+	    --out $@ 2>&1 | tee $(REL12_DIR)/logs/eco_cones.log
+
+rel12-function: $(REL12_DIR)/5_2_function.odb
+
+$(REL12_STAMPS)/function.sha: $(REL12_DIR)/eco_plan.json $(ECO_DIR)/6_final.odb FORCE
+	$(call stamp,$(REL12_FUNCTION_INPUTS))
+
+$(REL12_DIR)/5_2_function.odb: $(REL12_STAMPS)/function.sha
+	@mkdir -p $(REL12_DIR)/logs
+	BUILD_DIR=$(REL12_DIR) BASE_DB=$(ECO_DIR)/6_final.odb ECO_PLAN=$(REL12_DIR)/eco_plan.json \
+	    BASE_CHAINS=$(ECO_DIR)/scan_chains.txt ECO_TAG=rel12 ECO_OUT=$@ ECO_GLOBAL_PLACE=1 \
+	    $(OPENROAD) flow/eco_function.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_function.log
+	@cat $(REL12_DIR)/reports/rel12_function_timing.txt
+
+rel12-timing: $(REL12_DIR)/5_3_eco.odb
+
+$(REL12_STAMPS)/timing.sha: $(REL12_DIR)/5_2_function.odb FORCE
+	$(call stamp,$(REL12_TIMING_INPUTS))
+
+$(REL12_DIR)/5_3_eco.odb: $(REL12_STAMPS)/timing.sha
+	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_2_function.odb \
+	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing.log
+	@cat $(REL12_DIR)/reports/eco_timing.txt
+
+rel12-final: $(REL12_DIR)/6_final.odb
+
+$(REL12_STAMPS)/finish.sha: $(REL12_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$(REL12_FINISH_INPUTS))
+
+$(REL12_DIR)/6_final.odb: $(REL12_STAMPS)/finish.sha
+	BUILD_DIR=$(REL12_DIR) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(REL12_DIR)/logs/finish.log
+	BUILD_DIR=$(REL12_DIR) EXTRACT_DB=$(REL12_DIR)/6_final.odb EXTRACT_SPEF=$(REL12_DIR)/$(DESIGN) \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_extract.log
+	$(call timing_probe,$(REL12_DIR))
+
+rel12-views: $(REL12_DIR)/6_final.odb
+	$(call write_views,$(REL12_DIR))
+
+rel12-bench: $(REL12_DIR)/source.done
+	$(SIGNOFF) run signoff/acic_rel12.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function_rel12 -j $(SIGNOFF_JOBS)
+
+check-layout-rel12: $(REL12_DIR)/6_final.odb
+	$(call check_layout,$(REL12_DIR),$(BUILD_DIR)/1_floorplan.odb)
+
+check-current-density-rel12: $(REL12_DIR)/6_final.odb
+	$(call check_current_density,$(REL12_DIR),$(DESIGN)_rel12)
 
 # ---------------------------------------------------------------------------
 # Tests and sign-off

@@ -11,21 +11,37 @@
 # copied whole, back to those boundary cells, which keep their names in the
 # layout. Equal values are no proof: the sign-off equivalence check proves
 # the patched layout against the patched netlist.
+#
+# --rebuild GLOB (repeatable) names registers whose cones the patch
+# restructures for timing without changing their function. Their data
+# inputs count as changed, and their cones are copied back to registers,
+# ports, macros and clock gates alone, since any equal signal of the
+# released netlist would bring back its slow structure.
 
 import argparse
+import fnmatch
 import json
 import random
 import re
 import sys
 from collections import defaultdict
 
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\($")
-CONNECTION = re.compile(r"^\s*\.(\w+)\((.*?)\)\s*,?$")
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 SEQUENTIAL = re.compile(r"^sg13g2_(s?dfrbpq?_\d|s?dfrbp_\d|dllrq_\d|dlhq_\d|dlhrq_\d)$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d$")
 MACRO = re.compile(r"^RM_IHPSG13_")
+CLOCK_GATE_COPY = re.compile(r"_part\d+$")
+# A register of the layout is the scan twin of the synthesized one and may
+# be of another drive strength.
+SCAN_FAMILY = re.compile(r"^sg13g2_s?(\w+?)_\d+$")
+
+
+def register_family(master):
+    match = SCAN_FAMILY.match(master)
+    return match.group(1) if match else master
 
 
 def unescape(name):
@@ -100,34 +116,38 @@ class Netlist:
         self.loads = defaultdict(list)
         self.inputs = set()
         self.outputs = set()
-        current = None
         with open(path) as file:
-            for line in file:
-                match = INSTANCE.match(line)
-                if match:
-                    current = {"master": match.group(1), "pins": {}}
-                    self.cells[unescape(match.group(2))] = current
+            text = file.read()
+        text = re.sub(r"/\*.*?\*/", " ", re.sub(r"//[^\n]*", " ", text), flags=re.S)
+        text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+        # Statements end in semicolons: the netlists of synthesis and of the
+        # layout differ only in where their lines break.
+        for statement in text.split(";"):
+            words = statement.split()
+            if not words or words[0] in ("module", "endmodule", "wire"):
+                continue
+            if words[0] in ("input", "output"):
+                width = re.search(r"\[(\d+):(\d+)\]", statement)
+                names = [w for w in words[1:] if not w.startswith("[")]
+                target = self.inputs if words[0] == "input" else self.outputs
+                for name in names:
+                    name = unescape(name.rstrip(","))
+                    if width:
+                        high, low = int(width.group(1)), int(width.group(2))
+                        for bit in range(min(high, low), max(high, low) + 1):
+                            target.add(f"{name}[{bit}]")
+                    else:
+                        target.add(name)
+                continue
+            match = INSTANCE.match(statement)
+            if not match:
+                if words[0] == "endmodule":
                     continue
-                if current is not None:
-                    match = CONNECTION.match(line)
-                    if match:
-                        self.connect(current, match.group(1), match.group(2))
-                    elif line.strip() == ");":
-                        current = None
-                    continue
-                words = line.replace(";", " ").replace(",", " ").split()
-                if words and words[0] in ("input", "output"):
-                    names = [w for w in words[1:] if not w.startswith("[")]
-                    width = re.search(r"\[(\d+):(\d+)\]", line)
-                    target = self.inputs if words[0] == "input" else self.outputs
-                    for name in names:
-                        name = unescape(name)
-                        if width:
-                            high, low = int(width.group(1)), int(width.group(2))
-                            for bit in range(min(high, low), max(high, low) + 1):
-                                target.add(f"{name}[{bit}]")
-                        else:
-                            target.add(name)
+                raise SystemExit(f"eco_cones: cannot read statement {' '.join(words[:3])}")
+            current = {"master": match.group(1), "pins": {}}
+            self.cells[unescape(match.group(2))] = current
+            for pin, value in CONNECTION.findall(match.group(3)):
+                self.connect(current, pin, value)
         for name, cell in self.cells.items():
             for pin, net in cell["pins"].items():
                 if re.fullmatch(r"1'[bh][01]", net):
@@ -166,8 +186,15 @@ class Netlist:
             return "macro"
         return "logic"
 
+    # The layout's clock tree splits a clock gate into copies named
+    # NAME_partN, which stand for the gate of the synthesized netlist.
     def boundary_name(self, name):
-        return register_key(name) if self.kind(name) == "register" else name
+        kind = self.kind(name)
+        if kind == "register":
+            return register_key(name)
+        if kind == "clock_gate":
+            return CLOCK_GATE_COPY.sub("", name)
+        return name
 
     def value(self, net, functions, boundary_values):
         """Simulated value of a net, from the boundary's values."""
@@ -215,7 +242,13 @@ class Netlist:
 
     def boundary_cells(self):
         """Registers, clock gates and macros, by their boundary name."""
-        return {self.boundary_name(n): n for n in self.cells if self.kind(n) != "logic"}
+        cells = {}
+        for name in sorted(self.cells):
+            if self.kind(name) != "logic":
+                key = self.boundary_name(name)
+                if key not in cells or name == key:
+                    cells[key] = name
+        return cells
 
     def cone(self, nets):
         """Logic cells behind the given nets, up to the boundary."""
@@ -244,6 +277,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--rebuild", action="append", default=[])
     arguments = parser.parse_args()
 
     directions = read_directions(arguments.lef)
@@ -268,6 +302,7 @@ def main():
     # Changed and new boundary cells, and the inputs that changed
     changed = {}
     added = []
+    rebuilt = set()
     for key, name in sorted(patched_boundary.items()):
         if key not in base_boundary:
             if patched.kind(name) != "register":
@@ -275,21 +310,37 @@ def main():
             added.append(name)
             continue
         base_name = base_boundary[key]
-        if base.cells[base_name]["master"] != patched.cells[name]["master"]:
+        base_master = base.cells[base_name]["master"]
+        patched_master = patched.cells[name]["master"]
+        if base_master != patched_master and (patched.kind(name) != "register" or
+                                              register_family(base_master) != register_family(patched_master)):
             raise SystemExit(f"eco_cones: {key} changes from {base.cells[base_name]['master']} "
                              f"to {patched.cells[name]['master']}")
         base_values = base.input_values(base_name, functions, boundary_values)
         patched_values = patched.input_values(name, functions, boundary_values)
         pins = {pin: patched.cells[name]["pins"][pin] for pin, value in patched_values.items()
                 if base_values.get(pin) != value}
+        if patched.kind(name) == "register" and any(fnmatch.fnmatchcase(name, glob) for glob in arguments.rebuild):
+            data = patched.cells[name]["pins"].get("D")
+            if data not in patched.driver or patched.kind(patched.driver[data][0]) != "logic":
+                raise SystemExit(f"eco_cones: rebuilt register {name} has no data input from logic")
+            pins["D"] = data
+            rebuilt.add(data)
         if pins:
             changed[name] = pins
+    for glob in arguments.rebuild:
+        if not any(fnmatch.fnmatchcase(name, glob) for name in changed):
+            raise SystemExit(f"eco_cones: --rebuild {glob} names no register")
     removed = sorted(set(base_boundary) - set(patched_boundary))
     if removed:
         raise SystemExit(f"eco_cones: {len(removed)} registers or macros removed, first {removed[0]}")
 
+    # Scan chains are stitched in the layout, where the synthesized netlist
+    # ties their outputs low; they are the layout's and no part of a change.
     output_ports = []
     for port in sorted(patched.outputs):
+        if port.startswith("scan_out"):
+            continue
         if port in patched.driver or port in base.driver:
             if base.value(port, functions, boundary_values) != patched.value(port, functions, boundary_values):
                 output_ports.append(port)
@@ -320,9 +371,10 @@ def main():
     cone = set()
     reused = {}
     seen = set()
-    stack = list(roots)
+    # The rebuilt cones first, without reuse, then the others
+    stack = [(net, False) for net in roots if net not in rebuilt] + [(net, True) for net in sorted(rebuilt)]
     while stack:
-        net = stack.pop()
+        net, whole = stack.pop()
         if net in seen or net not in patched.driver:
             continue
         seen.add(net)
@@ -330,13 +382,13 @@ def main():
         if patched.kind(cell_name) != "logic":
             continue
         value = patched.value(net, functions, boundary_values)
-        if value in reusable:
+        if value in reusable and not whole:
             reused[net] = reusable[value]
             continue
         cone.add(cell_name)
         for pin, input_net in patched.cells[cell_name]["pins"].items():
             if patched.driver.get(input_net) != (cell_name, pin):
-                stack.append(input_net)
+                stack.append((input_net, whole))
 
     # Nets: those the copied cells drive are new; the others are found in
     # the layout by the cell and pin that drive them.

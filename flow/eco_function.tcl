@@ -5,6 +5,9 @@
 #   BASE_CHAINS=build/acic/scan_chains.txt BUILD_DIR=build/acic_eco
 #   openroad -exit flow/eco_function.tcl
 # Writes 5_3_eco.odb and scan_chains.txt into BUILD_DIR, for finish.tcl.
+# A later release's change on an earlier change's database sets ECO_TAG,
+# which starts the names of the new cells, nets and reports (default eco),
+# and ECO_OUT, the database written (default BUILD_DIR/5_3_eco.odb).
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/channels.tcl
@@ -14,6 +17,8 @@ package require json
 
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set fanout_limit 8
+set tag     [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : "eco"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_3_eco.odb"}]
 
 read_kit
 read_db $::env(BASE_DB)
@@ -109,6 +114,22 @@ proc signal_nets {net} {
     return $nets
 }
 
+# The net of a signal's own driver, above the buffers that carry it
+proc signal_root {net} {
+    while 1 {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set input [[$driver findITerm A] getNet]
+        if {$input eq "NULL"} { return $net }
+        set net $input
+    }
+}
+
 proc net_loads {net} {
     set loads 0
     foreach iterm [$net getITerms] {
@@ -165,7 +186,7 @@ proc nearest_signal_net {net point added clock} {
 # ---------------------------------------------------------------------------
 # Incremental routing starts before any change
 # ---------------------------------------------------------------------------
-file delete -force $report_dir/eco_function_timing.txt
+file delete -force $report_dir/${tag}_function_timing.txt
 set start_masters [dict create]
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
@@ -182,8 +203,8 @@ set nets [dict create]
 set index 0
 dict for {name entry} [dict get $plan nets] {
     if {[dict get $entry kind] eq "new"} {
-        set net [odb::dbNet_create $block "eco_net_$index"]
-        if {$net eq "NULL"} { error "eco: net eco_net_$index exists" }
+        set net [odb::dbNet_create $block "${tag}_net_$index"]
+        if {$net eq "NULL"} { error "eco: net ${tag}_net_$index exists" }
         dict set nets $name $net
         incr index
     } else {
@@ -196,8 +217,8 @@ set new_registers {}
 set index 0
 foreach cell [dict get $plan cells] {
     set master [$db findMaster [dict get $cell master]]
-    set inst [odb::dbInst_create $block $master "eco_cell_$index"]
-    if {$inst eq "NULL"} { error "eco: instance eco_cell_$index exists" }
+    set inst [odb::dbInst_create $block $master "${tag}_cell_$index"]
+    if {$inst eq "NULL"} { error "eco: instance ${tag}_cell_$index exists" }
     dict for {pin name} [dict get $cell pins] {
         [$inst findITerm $pin] connect [dict get $nets $name]
     }
@@ -328,7 +349,7 @@ proc anchors {inst} {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[[$iterm getMTerm] getName] in {CLK SCE SCD RESET_B}} continue
-        if {[string match eco_net_* [$net getName]]} {
+        if {[string match ${::tag}_net_* [$net getName]]} {
             foreach other [$net getITerms] {
                 set peer [$other getInst]
                 if {$peer eq $inst} continue
@@ -364,6 +385,28 @@ foreach inst $new_insts {
     if {![llength $point]} { error "eco: no place found for [$inst getName]" }
     $inst setLocation {*}$point
     $inst setPlacementStatus PLACED
+}
+
+# A large change (ECO_GLOBAL_PLACE=1) is spread from there by the global
+# placer, with every start cell locked: the means above draw a cone of
+# hundreds of cells to one point, and legalization then scatters it. The
+# placer diverges (GPL-0304) while the fences hold no movable cell, so they
+# are lifted around it, as around antenna repair.
+if {[info exists ::env(ECO_GLOBAL_PLACE)] && $::env(ECO_GLOBAL_PLACE)} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set boxes [channel_lift]
+    global_placement -skip_initial_place -skip_io -density 0.8
+    channel_put_back $boxes
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    utl::report "ECO: [llength $new_insts] new cells spread by global placement"
 }
 
 # ---------------------------------------------------------------------------
@@ -403,6 +446,11 @@ foreach net $shared_nets {
         set clock [expr {[[$iterm getMTerm] getName] eq "CLK"}]
         $iterm disconnect
         set target [nearest_signal_net $net [pin_xy $iterm] 1 $clock]
+        if {$target eq "NULL"} {
+            # Every net below the one named is full: the signal is taken
+            # from the whole buffer tree that carries it.
+            set target [nearest_signal_net [signal_root $net] [pin_xy $iterm] 1 $clock]
+        }
         if {$target eq "NULL"} {
             error "eco: no net of [$net getName] has room for [[$iterm getInst] getName]"
         }
@@ -545,7 +593,7 @@ proc endpoint_slack {pin corner kind} {
 }
 
 proc report_change_timing {tag} {
-    set file [open $::report_dir/eco_function_timing.txt a]
+    set file [open $::report_dir/${::tag}_function_timing.txt a]
     foreach corner $::corners {
         set setup {}
         set hold {}
@@ -568,12 +616,22 @@ proc report_change_timing {tag} {
 # The copied gates come at the sizes that synthesis chose for wires it
 # could not see. Every start cell and net is held as dont_touch, so that the
 # resizer sizes and buffers the change alone.
+# A start cell that loads a new net stays free, so that the resizer can
+# buffer that net before it (RSZ-3006 on a dont_touch load pin).
+proc loads_change {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [string match ${::tag}_* [$net getName]]} { return 1 }
+    }
+    return 0
+}
+
 proc hold_start {value} {
     foreach inst [$::block getInsts] {
-        if {[dict exists $::start_masters [$inst getName]]} { $inst setDoNotTouch $value }
+        if {[dict exists $::start_masters [$inst getName]] && !($value && [loads_change $inst])} { $inst setDoNotTouch $value }
     }
     foreach net [$::block getNets] {
-        if {![string match eco_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch $value }
+        if {![string match ${::tag}_* [$net getName]] && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch $value }
     }
 }
 
@@ -611,11 +669,11 @@ for {set round 0} {$round < 4} {incr round} {
         lassign [$inst getLocation] x y
         insert_buffer -load_pins [list $pin] -buffer_cell $delay_cell \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name eco_hold_ -net_name eco_hold_net_
+            -buffer_name ${tag}_hold_ -net_name ${tag}_hold_net_
     }
     set placed {}
     foreach inst [$block getInsts] {
-        if {[string match eco_hold_* [$inst getName]] && [$inst getName] ni $hold_cells} {
+        if {[string match ${tag}_hold_* [$inst getName]] && [$inst getName] ni $hold_cells} {
             lappend hold_cells [$inst getName]
             lappend placed $inst
         }
@@ -651,9 +709,9 @@ foreach net [dict values $touched] {
     }
 }
 utl::report "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_function_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${tag}_function_congestion.rpt
 
-set route_arguments [list -output_drc $report_dir/eco_function_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $report_dir/${tag}_function_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 3 && $antenna_nets} {incr round} {
@@ -672,7 +730,7 @@ check_placement
 estimate_parasitics -placement
 report_change_timing routed
 
-set file [open $report_dir/eco_function_changes.txt w]
+set file [open $report_dir/${tag}_function_changes.txt w]
 puts $file "added [llength $new_insts]"
 foreach inst $new_insts {
     puts $file "  [$inst getName] [[$inst getMaster] getName] [lmap v [$inst getLocation] {format %.2f [expr {$v / double($dbu)}]}]"
@@ -692,4 +750,4 @@ foreach line $stitched {
 puts $file "nets [dict size $touched]"
 close $file
 
-write_db $build_dir/5_3_eco.odb
+write_db $eco_out

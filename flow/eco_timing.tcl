@@ -1,0 +1,320 @@
+# ===========================================================================
+# eco_timing.tcl  Timing ECO of release 1.2 on the routed database
+# ===========================================================================
+#   ECO_IN=build/acic_rel12/5_2_function.odb BUILD_DIR=build/acic_rel12
+#   openroad -exit flow/eco_timing.tcl
+# Writes 5_3_eco.odb into BUILD_DIR, for finish.tcl, and the report
+# reports/eco_timing.txt. The final database is timed again by
+# scripts/timing_probe.tcl, one corner and one mode a session.
+#
+# The timer reads the kit's standard-cell Liberty, the Liberty that sign-off
+# reads from release 1.2 on, and the database's own extraction, scaled per
+# corner as sign-off scales it, before the constraints, which is the order
+# in which sign-off reads them. On release 1.1's final database this read
+# gives sign-off's slack to the picosecond (run record R22, run P1).
+#
+# Each failing endpoint is mended at its cause, in this order:
+#   drive or wire  cells of the failing paths move to a stronger size of
+#                  their own function, one at a time, and a size is kept
+#                  only where the endpoint gains and no other check loses
+#   clock          a register whose path still misses gets its capture
+#                  clock delayed by buffers at its clock pin, within the
+#                  clock limits, its launched paths and its hold
+#   hold           a data input short of the hold margin at the fast corner
+#                  gets a delay cell, where its setup keeps the setup margin
+# Unchanged cells stay where they are, new and resized cells are legalized
+# beside them, and only the nets they touch are routed again.
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/channels.tcl
+source $flow_dir/antennas.tcl
+source $flow_dir/skew.tcl
+
+set fill_cells   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.06}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.04}]
+set hold_cells   {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set eco_in       $::env(ECO_IN)
+set eco_report   $report_dir/eco_timing.txt
+file delete -force $eco_report $build_dir/5_3_eco.odb
+
+# ---------------------------------------------------------------------------
+# Timing as sign-off reads it
+# ---------------------------------------------------------------------------
+# Extraction runs in a session of its own (see eco_steps.tcl), and only its
+# SPEF is read back, before the constraints.
+proc extract_db {database tag} {
+    set ::env(EXTRACT_DB)   $database
+    set ::env(EXTRACT_SPEF) $::build_dir/timing_$tag
+    file mkdir $::build_dir/logs
+    exec openroad -no_splash -exit $::flow_dir/eco_extract.tcl > $::build_dir/logs/eco_timing_extract_$tag.log 2>@1
+}
+
+proc open_timed {database tag} {
+    read_kit
+    read_db $database
+    foreach corner $::corners {
+        read_spef -corner $corner $::build_dir/timing_${tag}_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_constraints
+    set_dont_use $::dont_use
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+proc count_failing {corner kind limit} {
+    return [llength [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $limit]]
+}
+
+proc report_round {tag} {
+    set file [open $::eco_report a]
+    foreach corner $::corners {
+        puts $file [format "%-8s %-5s setup WNS %8.4f ns  TNS %9.4f ns  failing %4d  hold WNS %8.4f ns  under %.3f %4d" \
+            $tag $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [count_failing $corner max 0.0] [sta::worst_slack -corner $corner -min] $::hold_margin \
+            [count_failing $corner min [expr {$::hold_margin - 1e-4}]]]
+    }
+    close $file
+}
+
+extract_db $eco_in before
+open_timed $eco_in before
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set db    [ord::get_db]
+report_round before
+report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0 \
+    -format full_clock_expanded -fields {fanout cap slew} -digits 4 > $report_dir/eco_timing_before_setup.rpt
+
+set start_masters [dict create]
+set start_places  [dict create]
+foreach inst [$block getInsts] {
+    dict set start_masters [$inst getName] [[$inst getMaster] getName]
+    dict set start_places  [$inst getName] [$inst getLocation]
+}
+
+# ---------------------------------------------------------------------------
+# Drive and wire: sizes of the failing paths' cells
+# ---------------------------------------------------------------------------
+# Sizes of one function share a name up to the drive strength.
+set sizes [dict create]
+foreach lib_cell [get_lib_cells -quiet sg13g2_*] {
+    set name [get_name $lib_cell]
+    if {[regexp {^(sg13g2_\w+?)_(\d+)$} $name -> family strength] &&
+        ![string match *dly* $family] && ![string match *antenna* $family] && ![string match *fill* $family] &&
+        ![string match *tie* $family] && ![string match *decap* $family] && $name ni $dont_use &&
+        ![dict exists $scan_twins $name] && $name ni [dict values $scan_twins] && ![string match *lgcp* $family]} {
+        dict lappend sizes $family [list $strength $name]
+    }
+}
+dict for {family list} $sizes {
+    dict set sizes $family [lmap entry [lsort -integer -index 0 $list] {lindex $entry 1}]
+}
+
+proc stronger {master} {
+    if {![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family strength] || ![dict exists $::sizes $family]} {
+        return ""
+    }
+    set list [dict get $::sizes $family]
+    set index [lsearch -exact $list $master]
+    if {$index < 0 || $index == [llength $list] - 1} { return "" }
+    return [lindex $list [expr {$index + 1}]]
+}
+
+proc failing_paths {margin} {
+    return [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$margin - 1e-4}]]
+}
+
+# The worst hold slack of the cells around a changed one: its own inputs'
+# fan-in ends and the ends its outputs reach are all in the design's count.
+set resized {}
+set trials 0
+for {set round 0} {$round < 4} {incr round} {
+    set kept 0
+    # The paths are read whole before any cell changes, since a change
+    # leaves the timer's path objects stale.
+    set candidates {}
+    foreach path [failing_paths $setup_margin] {
+        set end [get_full_name [get_property $path endpoint]]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            lappend candidates [list $end [get_full_name [$pin instance]]]
+        }
+    }
+    foreach candidate $candidates {
+        lassign $candidate end inst_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {[dict exists $scan_twins $master] || $master in [dict values $scan_twins]} continue
+        set bigger [stronger $master]
+        if {$bigger eq ""} continue
+        set end_before   [get_property [get_pins $end] slack_max]
+        set setup_before [sta::worst_slack -corner slow -max]
+        set tns_before   [sta::total_negative_slack -corner slow -max]
+        set hold_before  [sta::worst_slack -corner fast -min]
+        replace_cell $inst_name $bigger
+        incr trials
+        set end_after   [get_property [get_pins $end] slack_max]
+        set setup_after [sta::worst_slack -corner slow -max]
+        set tns_after   [sta::total_negative_slack -corner slow -max]
+        set hold_after  [sta::worst_slack -corner fast -min]
+        if {$end_after > $end_before + 0.001 && $setup_after >= $setup_before - 1e-4 &&
+            $tns_after >= $tns_before - 1e-4 && $hold_after >= min($hold_before, $hold_margin) - 1e-4} {
+            lappend resized $inst_name
+            incr kept
+        } else {
+            replace_cell $inst_name $master
+        }
+        if {$trials % 100 == 0} {
+            utl::report "ECO timing: $trials sizes tried, WNS [format %.4f $setup_after] ns"
+        }
+    }
+    utl::report "ECO timing: sizing round $round kept $kept of the sizes tried"
+    if {!$kept} break
+}
+set resized [lsort -unique $resized]
+utl::report "ECO timing: [llength $resized] cells resized in $trials trials"
+report_round sized
+
+# ---------------------------------------------------------------------------
+# Clock: late capture clocks for what still misses
+# ---------------------------------------------------------------------------
+set clock_buffers [delay_capture_clocks -margin $setup_margin]
+report_round clocks
+
+# ---------------------------------------------------------------------------
+# Hold at the fast corner
+# ---------------------------------------------------------------------------
+# Each short input gets the smallest delay cell that brings it to the
+# margin, or the largest where none does, as long as its setup keeps the
+# setup margin at the slow corner.
+set delayed {}
+for {set round 0} {$round < 3} {incr round} {
+    set short [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin - 1e-4}]]
+    set inserted 0
+    foreach path $short {
+        set pin [get_property $path endpoint]
+        set pin_name [get_full_name $pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set hold_before [get_property $pin slack_min]
+        set best ""
+        foreach cell $hold_cells {
+            set net_before [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+            insert_buffer -load_pins [list $pin_name] -buffer_cell $cell -location $location \
+                -buffer_name timing_hold_ -net_name timing_hold_net_
+            set iterm  [$inst findITerm [get_property $pin lib_pin_name]]
+            set net_after [$iterm getNet]
+            set buffer [[$net_after getFirstOutput] getInst]
+            set hold  [get_property [get_pins $pin_name] slack_min]
+            set setup [get_property [get_pins $pin_name] slack_max]
+            set ok [expr {$setup >= $::setup_margin && $hold > $hold_before}]
+            # Taken out again; the best is put back below
+            $iterm disconnect
+            $iterm connect $net_before
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net_after
+            if {$ok} {
+                set best $cell
+                if {$hold >= $hold_margin} break
+            }
+        }
+        if {$best eq ""} continue
+        insert_buffer -load_pins [list $pin_name] -buffer_cell $best -location $location \
+            -buffer_name timing_hold_ -net_name timing_hold_net_
+        lappend delayed $pin_name
+        incr inserted
+    }
+    utl::report "ECO timing: hold round $round, $inserted of [llength $short] short inputs delayed"
+    if {!$inserted} break
+}
+report_round hold
+
+# ---------------------------------------------------------------------------
+# Legal places and routing of the touched nets
+# ---------------------------------------------------------------------------
+set touched_insts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+        lappend touched_insts $inst
+    }
+}
+remove_fillers
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $touched_insts && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set moves {}
+foreach inst $touched_insts {
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+        lassign [dict get $start_places $name] x0 y0
+        lassign [$inst getLocation] x1 y1
+        lappend moves [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    }
+}
+utl::report "ECO timing: [llength $touched_insts] new or resized cells legalized, largest move of a resized cell [format %.2f [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] : 0}]] um"
+
+set touched_nets [dict create]
+foreach inst $touched_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::report "ECO timing: [dict size $touched_nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_timing_congestion.rpt
+
+set route_arguments [list -output_drc $report_dir/eco_timing_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+set antenna_nets [check_antennas]
+for {set round 0} {$round < 3 && $antenna_nets} {incr round} {
+    repair_channel_antennas -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
+    detailed_route {*}$route_arguments
+    set antenna_nets [check_antennas]
+    utl::report "ECO timing antenna round $round: $antenna_nets nets left"
+}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set file [open $report_dir/eco_timing_changes.txt w]
+puts $file "resized [llength $resized]"
+foreach name $resized {
+    puts $file "  $name [dict get $start_masters $name] [[[$block findInst $name] getMaster] getName]"
+}
+set added [lmap inst $touched_insts {if {[dict exists $start_masters [$inst getName]]} continue; set inst}]
+puts $file "added [llength $added]"
+foreach inst $added {
+    puts $file "  [$inst getName] [[$inst getMaster] getName]"
+}
+puts $file "clock buffers $clock_buffers"
+puts $file "hold inputs [llength $delayed]"
+puts $file "nets [dict size $touched_nets]"
+close $file
+
+write_db $build_dir/5_3_eco.odb
