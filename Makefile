@@ -46,8 +46,8 @@ define run_openroad
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
-        ci test-model bench early cases views own-checks check-layout check-current-density signoff \
-        eco-bench-ci lanes proofs proofs-ci
+        ci test-model bench early cases views own-checks check-layout check-current-density signoff signoff-1.0-1.1 \
+        eco-bench-ci rel12-bench-ci lanes proofs proofs-ci
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -276,7 +276,7 @@ REL12_TIMING_INPUTS   = flow/eco_timing.tcl flow/eco_extract.tcl flow/skew.tcl f
                         constraints/acic_func.sdc $(REL12_DIR)/5_2_function.odb
 REL12_FINISH_INPUTS   = flow/finish.tcl flow/stream.py flow/eco_extract.tcl $(SETTINGS) constraints/acic_func.sdc $(REL12_DIR)/5_3_eco.odb
 
-.PHONY: rel12-source rel12-synth rel12-function rel12-timing rel12-final rel12-views rel12-bench \
+.PHONY: rel12-source rel12-synth rel12-function rel12-timing rel12-final rel12-views rel12-bench rel12-frozen \
         check-layout-rel12 check-current-density-rel12
 
 rel12-source: $(REL12_DIR)/source.done
@@ -327,10 +327,14 @@ rel12-timing: $(REL12_DIR)/5_3_eco.odb
 $(REL12_STAMPS)/timing.sha: $(REL12_DIR)/5_2_function.odb FORCE
 	$(call stamp,$(REL12_TIMING_INPUTS))
 
+# Two rounds, each in a session of its own and timed on its own input's
+# extraction: the second sees what the first round's routing made of it.
 $(REL12_DIR)/5_3_eco.odb: $(REL12_STAMPS)/timing.sha
-	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_2_function.odb \
+	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_2_function.odb ECO_OUT=$(REL12_DIR)/5_3_round1.odb \
+	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing_round1.log
+	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_3_round1.odb ECO_OUT=$@ \
 	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing.log
-	@cat $(REL12_DIR)/reports/eco_timing.txt
+	@cat $(REL12_DIR)/reports/5_3_round1.txt $(REL12_DIR)/reports/5_3_eco.txt
 
 rel12-final: $(REL12_DIR)/6_final.odb
 
@@ -395,7 +399,12 @@ proofs:
 proofs-ci:
 	python3 tests/proofs/run.py burst_request coef_capture
 
-ci: test-model bench eco-bench-ci lanes proofs-ci ci-flow early
+# Release 1.2's bench on its patched copy, without mutants
+rel12-bench-ci: $(REL12_DIR)/source.done
+	$(SIGNOFF) run signoff/acic_rel12.toml --only lock,design,bench \
+	    --out build/signoff/function_rel12_ci -j $(SIGNOFF_JOBS)
+
+ci: test-model bench eco-bench-ci rel12-bench-ci lanes proofs-ci ci-flow early
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -487,17 +496,39 @@ check-layout: $(FINAL_DB)
 # ---------------------------------------------------------------------------
 # Sign-off: the whole design from a clean checkout, then every check
 # ---------------------------------------------------------------------------
-# Both releases are built. The sign-off command runs on both
-# configurations side by side, and the own checks of both databases beside
-# them with two threads each for the stack DRC, so that the runs together
-# fill the cores. Only SIGNOFF PASS on both and every own check passing
-# end without an error.
+# All three releases are built. Releases 1.0 and 1.1 are compared to the
+# byte with the files of their release build R26 (views/release_1_0.sha256,
+# views/release_1_1/release.sha256), whose sign-off runs S24 and S25 timed
+# the cells on the flow platform's copy of the Liberty. Release 1.2 is
+# signed off in full on the kit's Liberty, with its own checks beside the
+# sign-off command. Only equal files, SIGNOFF PASS and every own check
+# passing end without an error.
+REL12_SIGNOFF_LOG := $(REL12_DIR)/logs/signoff.log
+REL12_OWN_LOG     := $(REL12_DIR)/logs/own_checks.log
+SIGNOFF_REL12_JOBS = 12
+
+signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views $(REL12_DIR)/6_final.odb rel12-views
+	@status=0; \
+	scripts/release_hashes.sh check $(BUILD_DIR) views/release_1_0.sha256 || { echo "make signoff: release 1.0 differs from its release build"; status=1; }; \
+	scripts/release_hashes.sh check $(ECO_DIR) views/release_1_1/release.sha256 || { echo "make signoff: release 1.1 differs from its release build"; status=1; }; \
+	$(SIGNOFF) run signoff/acic_rel12.toml -j $(SIGNOFF_REL12_JOBS) > $(REL12_SIGNOFF_LOG) 2>&1 & rel12=$$!; \
+	$(MAKE) check-layout-rel12 STACK_DRC_THREADS=2 > $(REL12_OWN_LOG) 2>&1 & own=$$!; \
+	wait $$rel12; \
+	cat $(REL12_SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(REL12_SIGNOFF_LOG) || { echo "make signoff: release 1.2's verdict is not SIGNOFF PASS"; status=1; }; \
+	$(MAKE) check-current-density-rel12 || status=1; \
+	wait $$own || status=1; \
+	echo "own checks, release 1.2"; cat $(REL12_OWN_LOG); \
+	exit $$status
+
+# The sign-off runs of releases 1.0 and 1.1 on their own configurations,
+# with the own checks of both, as release 1.1's build R26 ran them
 SIGNOFF_LOG     := $(LOGS)/signoff.log
 OWN_LOG         := $(LOGS)/own_checks.log
 ECO_SIGNOFF_LOG := $(ECO_DIR)/logs/signoff.log
 ECO_OWN_LOG     := $(ECO_DIR)/logs/own_checks.log
 
-signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
+signoff-1.0-1.1: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
 	$(SIGNOFF) run signoff/acic_eco.toml -j $(SIGNOFF_RUN_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
@@ -505,8 +536,8 @@ signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	$(MAKE) check-layout-eco STACK_DRC_THREADS=2 > $(ECO_OWN_LOG) 2>&1 & own_eco=$$!; \
 	wait $$release; wait $$eco; \
 	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff: release 1.0's verdict is not SIGNOFF PASS"; status=1; }; \
-	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) || { echo "make signoff: release 1.1's verdict is not SIGNOFF PASS"; status=1; }; \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff-1.0-1.1: release 1.0's verdict is not SIGNOFF PASS"; status=1; }; \
+	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) || { echo "make signoff-1.0-1.1: release 1.1's verdict is not SIGNOFF PASS"; status=1; }; \
 	$(MAKE) check-current-density || status=1; \
 	$(MAKE) check-current-density-eco || status=1; \
 	wait $$own || status=1; \
@@ -514,3 +545,10 @@ signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	echo "own checks, release 1.0"; cat $(OWN_LOG); \
 	echo "own checks, release 1.1"; cat $(ECO_OWN_LOG); \
 	exit $$status
+
+# The frozen-layout exceptions of release 1.2 from its ECO's change
+# reports, written into its sign-off configuration's include
+rel12-frozen: $(REL12_DIR)/6_final.odb
+	python3 scripts/frozen_except.py --function $(REL12_DIR)/reports/rel12_function_changes.txt \
+	    --timing $(REL12_DIR)/reports/5_3_round1_changes.txt --timing $(REL12_DIR)/reports/5_3_eco_changes.txt \
+	    --out signoff/acic_rel12_frozen.toml

@@ -251,3 +251,61 @@ specification leaves to the chip top, as the table below gives.
         and the ID read the same in both releases, so nothing
         at the block tells the decoder which one it reads.
    ===  =====================================================  ========  ==========================================================  ===============================
+
+7. Review of the release 1.2 change
+===================================
+
+The release 1.2 patch (``eco/branch_depth.patch``) and the ECO plan
+(``flow/eco_cones.py`` with its ``--rebuild`` globs in
+``eco/branch_depth.rebuild``, and the plan of build folder
+``build/acic_rel12``) were read by a reviewer new to the change, against
+sections 3 and 7 of the specification. The patch registers the energy
+step's tap select, initial flag and subtract flag one cycle ahead and
+sums the 12-bit squares as rows; the plan copies the changed registers'
+cones and, for the squares, their whole cones.
+
+The runs below were made on scratch copies outside the repository and
+were not kept.
+
+.. table:: Runs of the release 1.2 review
+
+   ==============================================  ================================================================
+   Run                                             Result
+   ==============================================  ================================================================
+   Old and new branch unit side by side            0 mismatches in 30 seeds at four lanes (about 290,000 cycles and
+   (Verilator), random start and pass, restarts    143,000 select checks a seed, about 4,800 starts, 2,400 of them
+   at each of the 108 count and pass values,       in pass 2, and 400 resets mid-run), in seeds at two and eight
+   starts at the sequence's end, resets with and   lanes, and in 18 seeds with every flop at a random value at the
+   without clock                                   start
+   The same bench with three deliberate faults     Each fails with about 800,000 mismatches (start branch removed,
+                                                   count 1 for the first tap, ``pass`` for ``pass_q``)
+   ``square12`` against m x m                      Equal for all 4,096 inputs, in RTL and in the synthesized netlist
+                                                   of release 1.2
+   Plan command run again                          ``eco_plan.json`` equal to the byte, and release 1.1's plan as
+                                                   well
+   Rebuilt cones                                   All 811 cells of the squares' cones copied, with no reused
+                                                   signal, from the magnitude registers alone
+   ==============================================  ================================================================
+
+No fault was found in the function: the registered select equals the old
+one in every cycle of operation, and the squares are exact. The two
+faults found are in the patch's comments, as the table below gives.
+Removing the ``energy_active`` term of ``count_ahead`` changed no output
+in operation; it is kept, since it states when the count moves.
+
+.. table:: Findings on the release 1.2 change
+
+   ===  =====================================================  ========  ==========================================================  ===============================
+   No.  Failing case                                           Severity  Fix                                                         Covered by
+   ===  =====================================================  ========  ==========================================================  ===============================
+   37   The comment of the squares said that a multiplier's    Minor     The comment now gives the real gain: each cross product     Patch text
+        final adder ripples. Synthesis maps both the old                 appears once, so the rows hold 78 partial-product bits
+        multiplier and the new rows to a carry-save sum with             against the 144 of a 12 x 12 array.
+        one prefix adder; the gain is fewer partial-product
+        bits.
+   38   The comment of the new registers said that the sums    Minor     The comment now says that in operation the sums use the     Side-by-side bench above, in
+        take no step under reset. In test mode the sum clock             registers only in an energy sequence, which begins with     operation; with test mode set
+        gate is open, so the sums step every cycle, and in               ``start``, and that ``start`` loads count 0's values. In    it shows 4,039 to 5,734
+        the first cycle after a reset the registers still                test mode the sums are scan data and carry no function.     mismatches a seed, as the
+        hold the tap chosen before it.                                                                                               finding says
+   ===  =====================================================  ========  ==========================================================  ===============================

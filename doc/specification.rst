@@ -368,6 +368,11 @@ binding paths and their budgets at the slow corner follow.
                            the stack through the final select, up to about 800 um along the
                            channel and about 2 ns of wire beyond its mouth, in one cycle.
                            The clients' arithmetic starts from that register.
+   Branch energies         From release 1.2, the tap that each energy step adds and its
+                           sign are registered one cycle ahead from the count, so the
+                           expected sample's 15-bit add starts from flops, and each
+                           12-bit square is summed as rows (the diagonal and one row per
+                           bit of the bits above it) rather than by a multiplier.
    Branch products         The sample and the tap of each product are selected for the
                            next cycle and registered, so each 10 x 12 multiply runs from
                            flops to its part register in one cycle, with no select before.
@@ -395,6 +400,14 @@ binding paths and their budgets at the slow corner follow.
 Every port budget counts from the mean clock arrival at the block's
 registers, because the chip top balances the block against its neighbours.
 The ``shift`` mode runs both clocks at 40 ns.
+
+From release 1.2 on, every corner is timed on the kit's current
+standard-cell Liberty (``sg13g2_stdcell`` revision 0.1.4, whose input
+pins carry capacitance ranges) and the kit's SRAM views, at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` (the SRAMs'
+``fast_1p32V_m55C``). Releases 1.0 and 1.1 were signed off on the flow
+platform's copy of the cell Liberty, revision 0.1.3, whose input pins
+have one capacitance each.
 
 8. Floorplan
 ============

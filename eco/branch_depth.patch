@@ -4,7 +4,7 @@ The tap that each energy step adds is registered one cycle ahead, and the
 squares are summed as rows. The function and every cycle count are unchanged.
 
 diff --git a/rtl/acic_branch.sv b/rtl/acic_branch.sv
-index 90c0d51..52b0fc3 100644
+index 90c0d51..38bd6df 100644
 --- a/rtl/acic_branch.sv
 +++ b/rtl/acic_branch.sv
 @@ -99,23 +99,11 @@ module acic_branch #(
@@ -71,9 +71,9 @@ index 90c0d51..52b0fc3 100644
 +
 +    assign count_ahead = energy_active ? energy_count + 7'd1 : energy_count;
 +
-+    // They are found anew in every cycle and need no reset: under reset
-+    // the count and the pass hold still, and the sums take no step until
-+    // the first start.
++    // They are found anew in every cycle and need no reset: in operation
++    // the sums use them only in an energy sequence, which begins with
++    // start, and start loads the values of count 0.
 +    always_ff @(posedge clk) begin
 +        if (start)
 +            {tap_initial, tap_subtract, tap_select} <= TAP_FIRST;
@@ -108,9 +108,9 @@ index 90c0d51..52b0fc3 100644
      );
  
 +    // m^2 = sum of m(k) 4^k + sum over i < j of m(i) m(j) 2^(i+j+1): one row
-+    // for each bit i, of the bits above it, and one of the diagonal. Summed
-+    // as rows, the square maps to a carry-save tree and a carry-lookahead
-+    // adder, where a multiplier's final adder ripples through every bit.
++    // for each bit i, of the bits above it, and one of the diagonal. Each
++    // cross product appears once, so the rows hold 78 partial-product bits
++    // against the 144 of a 12 x 12 array.
 +    function automatic logic [23:0] square12(input logic [11:0] m);
 +        logic [23:0] total;
 +        logic [23:0] diagonal;

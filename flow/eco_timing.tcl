@@ -3,8 +3,9 @@
 # ===========================================================================
 #   ECO_IN=build/acic_rel12/5_2_function.odb BUILD_DIR=build/acic_rel12
 #   openroad -exit flow/eco_timing.tcl
-# Writes 5_3_eco.odb into BUILD_DIR, for finish.tcl, and the report
-# reports/eco_timing.txt. The final database is timed again by
+# Writes ECO_OUT (default BUILD_DIR/5_3_eco.odb, for finish.tcl) and the
+# report reports/<name of ECO_OUT>.txt. A second round runs on the first
+# round's database, timed on its own extraction. The final database is timed again by
 # scripts/timing_probe.tcl, one corner and one mode a session.
 #
 # The timer reads the kit's standard-cell Liberty, the Liberty that sign-off
@@ -16,7 +17,10 @@
 # Each failing endpoint is mended at its cause, in this order:
 #   drive or wire  cells of the failing paths move to a stronger size of
 #                  their own function, one at a time, and a size is kept
-#                  only where the endpoint gains and no other check loses
+#                  only where the endpoint gains, the slow corner's worst
+#                  and total setup slack do not lose, and no hold check at
+#                  the fast corner goes below zero (the hold step below
+#                  then restores the margin)
 #   clock          a register whose path still misses gets its capture
 #                  clock delayed by buffers at its clock pin, within the
 #                  clock limits, its launched paths and its hold
@@ -35,8 +39,10 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)]  ? $::env(ECO_HOLD_MARGIN)  : 0.04}]
 set hold_cells   {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set eco_in       $::env(ECO_IN)
-set eco_report   $report_dir/eco_timing.txt
-file delete -force $eco_report $build_dir/5_3_eco.odb
+set eco_out      [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_3_eco.odb"}]
+set eco_tag      [file rootname [file tail $eco_out]]
+set eco_report   $report_dir/$eco_tag.txt
+file delete -force $eco_report $eco_out
 
 # ---------------------------------------------------------------------------
 # Timing as sign-off reads it
@@ -69,6 +75,9 @@ proc count_failing {corner kind limit} {
 
 proc report_round {tag} {
     set file [open $::eco_report a]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+        puts $file [format "%-8s failing %8.4f ns  %s" $tag [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
     foreach corner $::corners {
         puts $file [format "%-8s %-5s setup WNS %8.4f ns  TNS %9.4f ns  failing %4d  hold WNS %8.4f ns  under %.3f %4d" \
             $tag $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
@@ -78,21 +87,28 @@ proc report_round {tag} {
     close $file
 }
 
-extract_db $eco_in before
-open_timed $eco_in before
+extract_db $eco_in ${eco_tag}_before
+open_timed $eco_in ${eco_tag}_before
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 report_round before
 report_checks -path_delay max -corner slow -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0 \
-    -format full_clock_expanded -fields {fanout cap slew} -digits 4 > $report_dir/eco_timing_before_setup.rpt
+    -format full_clock_expanded -fields {fanout cap slew} -digits 4 > $report_dir/${eco_tag}_before_setup.rpt
 
 set start_masters [dict create]
 set start_places  [dict create]
+set start_orients [dict create]
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
     dict set start_places  [$inst getName] [$inst getLocation]
+    dict set start_orients [$inst getName] [$inst getOrient]
 }
+
+# Incremental routing starts before any change: a net made before it
+# starts gets no route (six hold nets of run E21).
+remove_fillers
+global_route -start_incremental
 
 # ---------------------------------------------------------------------------
 # Drive and wire: sizes of the failing paths' cells
@@ -109,7 +125,9 @@ foreach lib_cell [get_lib_cells -quiet sg13g2_*] {
     }
 }
 dict for {family list} $sizes {
-    dict set sizes $family [lmap entry [lsort -integer -index 0 $list] {lindex $entry 1}]
+    # Each corner's library lists the cell once
+    dict set sizes $family [lsort -unique -command {apply {{a b} {
+        expr {[lindex [split $a _] end] - [lindex [split $b _] end]}}}} [lmap entry $list {lindex $entry 1}]]
 }
 
 proc stronger {master} {
@@ -163,7 +181,7 @@ for {set round 0} {$round < 4} {incr round} {
         set tns_after   [sta::total_negative_slack -corner slow -max]
         set hold_after  [sta::worst_slack -corner fast -min]
         if {$end_after > $end_before + 0.001 && $setup_after >= $setup_before - 1e-4 &&
-            $tns_after >= $tns_before - 1e-4 && $hold_after >= min($hold_before, $hold_margin) - 1e-4} {
+            $tns_after >= $tns_before - 1e-4 && $hold_after >= min($hold_before, 0.0) - 1e-4} {
             lappend resized $inst_name
             incr kept
         } else {
@@ -189,47 +207,52 @@ report_round clocks
 # ---------------------------------------------------------------------------
 # Hold at the fast corner
 # ---------------------------------------------------------------------------
-# Each short input gets the smallest delay cell that brings it to the
-# margin, or the largest where none does, as long as its setup keeps the
-# setup margin at the slow corner.
+# Each short input gets a delay cell, made stronger in delay one size at a
+# time (a change of master keeps the nets' parasitics) until it meets the
+# margin, as long as its setup keeps the setup margin at the slow corner.
+# One that breaks setup even at the smallest is taken out again.
 set delayed {}
 for {set round 0} {$round < 3} {incr round} {
-    set short [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max [expr {$hold_margin - 1e-4}]]
+    # Pin names are read before any change, since a change leaves the
+    # timer's path objects stale.
+    set short {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max [expr {$hold_margin - 1e-4}]] {
+        lappend short [get_full_name [get_property $path endpoint]]
+    }
     set inserted 0
-    foreach path $short {
-        set pin [get_property $path endpoint]
-        set pin_name [get_full_name $pin]
+    foreach pin_name $short {
+        set pin [get_pins $pin_name]
         if {[get_property $pin direction] ne "input"} continue
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {[[$inst getMaster] isBlock]} continue
+        set port [get_property $pin lib_pin_name]
         lassign [$inst getLocation] x y
-        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         set hold_before [get_property $pin slack_min]
-        set best ""
-        foreach cell $hold_cells {
-            set net_before [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
-            insert_buffer -load_pins [list $pin_name] -buffer_cell $cell -location $location \
-                -buffer_name timing_hold_ -net_name timing_hold_net_
-            set iterm  [$inst findITerm [get_property $pin lib_pin_name]]
-            set net_after [$iterm getNet]
-            set buffer [[$net_after getFirstOutput] getInst]
-            set hold  [get_property [get_pins $pin_name] slack_min]
-            set setup [get_property [get_pins $pin_name] slack_max]
-            set ok [expr {$setup >= $::setup_margin && $hold > $hold_before}]
-            # Taken out again; the best is put back below
+        set net_before [[$inst findITerm $port] getNet]
+        insert_buffer -load_pins [list $pin_name] -buffer_cell [lindex $hold_cells 0] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name timing_hold_ -net_name timing_hold_net_
+        set iterm     [$inst findITerm $port]
+        set net_after [$iterm getNet]
+        set buffer    [[$net_after getFirstOutput] getInst]
+        if {[get_property [get_pins $pin_name] slack_max] < $setup_margin ||
+            [get_property [get_pins $pin_name] slack_min] <= $hold_before} {
             $iterm disconnect
             $iterm connect $net_before
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $net_after
-            if {$ok} {
-                set best $cell
-                if {$hold >= $hold_margin} break
+            continue
+        }
+        foreach cell [lrange $hold_cells 1 end] {
+            if {[get_property [get_pins $pin_name] slack_min] >= $hold_margin} break
+            set previous [[$buffer getMaster] getName]
+            replace_cell [$buffer getName] $cell
+            if {[get_property [get_pins $pin_name] slack_max] < $setup_margin} {
+                replace_cell [$buffer getName] $previous
+                break
             }
         }
-        if {$best eq ""} continue
-        insert_buffer -load_pins [list $pin_name] -buffer_cell $best -location $location \
-            -buffer_name timing_hold_ -net_name timing_hold_net_
         lappend delayed $pin_name
         incr inserted
     }
@@ -248,18 +271,58 @@ foreach inst [$block getInsts] {
         lappend touched_insts $inst
     }
 }
-remove_fillers
-global_route -start_incremental
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $touched_insts && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# A new cell that serves the cells of one channel joins that channel's
+# group, so that legalization keeps it inside the fence with them.
+set joined 0
+foreach inst $touched_insts {
+    if {[$inst getGroup] ne "NULL" || [dict exists $start_masters [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set channel [channel_of_loads [$iterm getNet] $inst]
+        if {$channel ne ""} {
+            [$block findGroup channel_$channel] addInst $inst
+            incr joined
+        }
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+utl::report "ECO timing: $joined new cells joined a channel's group"
+
+proc legalize_touched {touched_insts} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $touched_insts && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# A resized cell that found no room within a few sites keeps its old size
+# and place, since the wires of a long move cost more than the size gains.
+set move_limit 10.0
+legalize_touched $touched_insts
+set undone {}
+foreach inst $touched_insts {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} continue
+    lassign [dict get $start_places $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $move_limit} {
+        $inst swapMaster [$db findMaster [dict get $start_masters $name]]
+        $inst setLocation $x0 $y0
+        $inst setOrient [dict get $start_orients $name]
+        lappend undone $name
+    }
+}
+if {[llength $undone]} {
+    set touched_insts [lmap inst $touched_insts {if {[$inst getName] in $undone} continue; set inst}]
+    set resized [lmap name $resized {if {$name in $undone} continue; set name}]
+    legalize_touched $touched_insts
 }
 set moves {}
 foreach inst $touched_insts {
@@ -270,7 +333,9 @@ foreach inst $touched_insts {
         lappend moves [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
     }
 }
+utl::report "ECO timing: [llength $undone] resized cells kept their old size after a move over $move_limit um"
 utl::report "ECO timing: [llength $touched_insts] new or resized cells legalized, largest move of a resized cell [format %.2f [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] : 0}]] um"
+report_round legal
 
 set touched_nets [dict create]
 foreach inst $touched_insts {
@@ -287,9 +352,9 @@ foreach net [dict values $touched_nets] {
     }
 }
 utl::report "ECO timing: [dict size $touched_nets] nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_timing_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${eco_tag}_congestion.rpt
 
-set route_arguments [list -output_drc $report_dir/eco_timing_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $report_dir/${eco_tag}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 set antenna_nets [check_antennas]
 for {set round 0} {$round < 3 && $antenna_nets} {incr round} {
@@ -302,10 +367,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-set file [open $report_dir/eco_timing_changes.txt w]
+set file [open $report_dir/${eco_tag}_changes.txt w]
 puts $file "resized [llength $resized]"
 foreach name $resized {
-    puts $file "  $name [dict get $start_masters $name] [[[$block findInst $name] getMaster] getName]"
+    set inst [$block findInst $name]
+    set place [expr {[$inst getLocation] eq [dict get $start_places $name] &&
+                     [$inst getOrient] eq [dict get $start_orients $name] ? "in_place" : "moved"}]
+    puts $file "  $name [dict get $start_masters $name] [[$inst getMaster] getName] $place"
 }
 set added [lmap inst $touched_insts {if {[dict exists $start_masters [$inst getName]]} continue; set inst}]
 puts $file "added [llength $added]"
@@ -317,4 +385,4 @@ puts $file "hold inputs [llength $delayed]"
 puts $file "nets [dict size $touched_nets]"
 close $file
 
-write_db $build_dir/5_3_eco.odb
+write_db $eco_out

@@ -116,6 +116,21 @@ area reported by ``report_design_area``, SRAMs included.
    S24   8cda0a0   R26 make signoff, release 1.0        Sign-off      +0.033      0          +0.035      .           0      1,617,292
    S25   8cda0a0   R26 make signoff, release 1.1        Sign-off      +0.033      0          +0.035      .           0      1,618,460
    S26   8cda0a0   F1 --release, release 1.1            Sign-off      +0.033      0          +0.035      .           0      .
+   S27   0fde09f   F1, kit's Liberty, three checks      Sign-off      -0.245      -1.351     +0.002      .           .      .
+   T1    0fde09f   Probe of F1, kit's Liberty           Timing probe  -0.245      -1.351     +0.003      .           .      .
+   B1    0fde09f   Release 1.2 bench, second patch      Bench         .           .          .           .           .      .
+   F3    0fde09f*  Plan on release 1.1's synthesis      Function ECO  stopped     .          .           .           .      .
+   F4    0fde09f*  Plan on release 1.1's final netlist  Function ECO  stopped     .          .           .           .      .
+   F5    0fde09f*  Full nets from the whole tree        Function ECO  stopped     .          .           .           .      .
+   F6    0fde09f*  Start loads free, placed by means    Function ECO  -4.388      -70.09     .           .           0      .
+   F7    0fde09f   No reset, global placement           Function ECO  -0.310      -0.751     +0.007      .           0      .
+   E17   0fde09f*  Sizing on failing paths              Timing ECO    stopped     .          .           .           .      .
+   E18   0fde09f*  Paths read first                     Timing ECO    no change   .          .           .           .      .
+   E19   0fde09f*  Sizes listed once                    Timing ECO    stopped     .          .           .           .      .
+   E20   0fde09f*  Hold step on pin names               Timing ECO    stopped     .          .           .           .      .
+   E21   0fde09f*  Channel groups, 10 um move limit     Timing ECO    -0.128      -0.292     +0.041      .           0      .
+   E22   0fde09f*  E21 and load splitting               Timing ECO    -0.127      -0.520     +0.041      .           0      .
+   E23   0fde09f*  Routing started first, orientation   Timing ECO    running     .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -210,6 +225,16 @@ S24 and S25. S26 is ``--release`` on release 1.1's configuration, run on
 F1. The area of S23 to S25 is the standard cells and SRAMs of the final
 database.
 
+S27 to E23 are release 1.2's first runs (records R22 and R23), all on
+F1's database in the project's build folder, by hand at six threads.
+S27 is the sign-off command's slack, clock and electrical checks with
+release 1.2's configuration while it named release 1.1's files; T1 is
+``scripts/timing_probe.tcl`` on the same database; B1 is the sign-off
+bench of release 1.2's configuration. The figures of F6 to E22 are the
+probe's on each result's own extraction, slow corner (hold: fast corner),
+functional mode. A commit marked * held the stage scripts before the
+changes that the record gives for that run.
+
 2. Records
 ==========
 
@@ -234,3 +259,5 @@ database.
 - R19, The ECO's own timing against sign-off's timing (R25)
 - R20, Long legalization moves (R25)
 - R21, Release 1.1 as a functional ECO on release 1.0 (R25 and R26)
+- R22, Release 1.1 timed on the kit's Liberty (S27, T1)
+- R23, Release 1.2 ECO attempts (F3 to F7, E17 to E23)

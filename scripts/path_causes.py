@@ -11,9 +11,12 @@
 #   weak      the delay above --stage ns of each data stage whose output slew
 #             exceeds --slew ns, summed: what sizing or buffering can win
 # and its cause, the first that holds:
+#   logic depth   --depth cells or more (default 40): at about 0.15 ns a
+#                 stage for a well-driven cell at the slow corner, 40
+#                 stages fill the 6 ns that a path has between clock-to-Q
+#                 and the setup time after the uncertainty
 #   clock         zero >= 0: the path meets timing once the clocks agree
-#   drive/wire    weak >= -zero: the slow stages alone hold the miss
-#   logic depth   otherwise: the path is long even at good drive
+#   drive/wire    otherwise: a shorter path that misses on its stages
 import argparse
 import re
 import sys
@@ -69,6 +72,7 @@ def main():
     parser.add_argument('report')
     parser.add_argument('--slew', type=float, default=0.2)
     parser.add_argument('--stage', type=float, default=0.15)
+    parser.add_argument('--depth', type=int, default=40)
     args = parser.parse_args()
     text = open(args.report).read()
     paths = parse(text)
@@ -81,8 +85,9 @@ def main():
         zero = path['slack'] - skew
         weak = sum(stage['delay'] - args.stage for stage in path['stages']
                    if stage['slew'] > args.slew and stage['delay'] > args.stage)
-        cause = 'clock' if zero >= 0 else 'drive/wire' if weak >= -zero else 'logic depth'
-        print(f'{path["slack"]:8.4f} {skew:7.4f} {zero:7.4f} {weak:6.3f} {len(path["stages"]):5d}  {cause:<11}  {path["end"]} ({path["start"]})')
+        cells = len(path['stages'])
+        cause = 'logic depth' if cells >= args.depth else 'clock' if zero >= 0 else 'drive/wire'
+        print(f'{path["slack"]:8.4f} {skew:7.4f} {zero:7.4f} {weak:6.3f} {cells:5d}  {cause:<11}  {path["end"]} ({path["start"]})')
 
 
 if __name__ == '__main__':

@@ -67,7 +67,8 @@ wherever the table does not give both. The runs are described in `runs/`
 
 ## Status
 
-Both releases are signed off. `make signoff` of R26 ends in SIGNOFF PASS
+Releases 1.0 and 1.1 are signed off. `make signoff` of R26, at commit
+8cda0a0 where that target signed off both releases, ended in SIGNOFF PASS
 for release 1.0 (S24) and release 1.1 (S25), with every own check of both
 passing, and the pending list is empty. The release bars on release 1.1's
 configuration (S26, `--release`) pass as well; S26 ran on F1, whose final
@@ -80,6 +81,43 @@ deck on the burst SRAM stack with the SRAM layouts merged. `make proofs`
 fails, because the proof of the CFAR `decided` mutant is undecided after
 600 s and holds only to 200 cycles (AMCHUR-ACIC verification notes,
 section 3).
+
+## Release 1.2, in progress
+
+From release 1.2 on, the block signs off on the kit's current
+standard-cell Liberty (`sg13g2_stdcell` revision 0.1.4) at every corner,
+with the kit's SRAM views, as `signoff/acic_rel12.limits.toml` sets.
+Releases 1.0 and 1.1 were signed off on the flow platform's copy of the
+cell Liberty, revision 0.1.3. Release 1.2 is not signed off yet.
+
+- **Measured:** on release 1.1's final database, the sign-off command
+  (S27) reads -0.245 ns of setup at the slow corner, with 17 failing
+  endpoints (TNS -1.351 ns) and fast hold at +0.002 ns.
+  `scripts/timing_probe.tcl` reads the same figures to the picosecond
+  (T1). Run record R22 groups the 17 by cause: 8 of logic depth in the
+  branch unit, 6 of drive or wire, 3 of clock.
+- **Change:** `eco/branch_depth.patch` registers the energy step's tap
+  one cycle ahead and sums the squares as rows. The bench passes
+  bit-exact on it, with release 1.1's cycle counts (B1).
+- **ECO:** `flow/eco_function.tcl` copies the patch's cones into release
+  1.1's database, and `flow/eco_timing.tcl` sizes cells, delays capture
+  clocks and mends hold on the routed database, timed as sign-off times
+  it. The best routed attempt so far (E21) leaves 6 endpoints failing at
+  the slow corner, the worst -0.128 ns, with fast hold at +0.041 ns
+  (run record R23). It is not signed off and stands for no release.
+- **Left:** closing those endpoints (a second timing round, or the base
+  flow's rebuild that the release plan names after three attempts), the
+  frozen exceptions and goals, the full sign-off run, the views in
+  `views/release_1_2/`, and the build from a clean checkout.
+
+`make signoff` now builds all three releases. It compares releases 1.0
+and 1.1 to the byte with the files of their release build R26
+(`views/release_1_0.sha256`, `views/release_1_1/release.sha256`, written
+and checked by `scripts/release_hashes.sh`; the GDS and SPEF files carry
+their date and are left out), signs off release 1.2 in full and runs its
+own checks. Until release 1.2 closes, it ends with an error.
+`make signoff-1.0-1.1` runs the sign-off of releases 1.0 and 1.1 on their
+own configurations, as R26 did.
 
 ## Layout of the repository
 
@@ -94,8 +132,8 @@ section 3).
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, limits and open items |
-| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, and of release 1.1 in `views/release_1_1/`, written by `make eco-views` |
-| `eco/` | Release 1.1's change as one patch, and its design description |
+| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, and of release 1.1 in `views/release_1_1/`, written by `make eco-views`; the byte lists of releases 1.0 and 1.1 |
+| `eco/` | Release 1.1's change and release 1.2's second patch, the squares' rebuild globs, and the design descriptions of both releases |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
 ## Tools
@@ -112,19 +150,20 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, release 1.1's bench on the patched copy, the
+coverage and mutant checks, release 1.1's and release 1.2's benches on
+their patched copies, the
 bench at two and eight lanes (`make lanes`), the two decided mutant
 proofs, the flow through placement with the floorplan and scan check, and
 the sign-off command's early run on the placed database. `make signoff`
-builds release 1.0 to GDS and its views, then release 1.1's ECO on its
-final database and its views, runs the sign-off command on both
-configurations and the project's own checks on both databases, and ends
-with an error unless both verdicts are SIGNOFF PASS and every own check
-passes. `make proofs` runs all three mutant proofs and fails, because the
+builds release 1.0 to GDS and its views, release 1.1's ECO on its final
+database and its views, and release 1.2's ECO on release 1.1's, as the
+section above gives. `make proofs` runs all three mutant proofs and fails, because the
 CFAR proof is undecided. The stages
 are also targets of their own (`synth`, `floorplan`, `pdn`, `place`, `cts`,
-`global-route`, `route`, `eco`, `finish`, `views`, and for release 1.1
-`eco-source`, `eco-synth`, `eco-function`, `eco-final`, `eco-views`), each rerun when the
+`global-route`, `route`, `eco`, `finish`, `views`, for release 1.1
+`eco-source`, `eco-synth`, `eco-function`, `eco-final`, `eco-views`, and
+for release 1.2 `rel12-source`, `rel12-synth`, `rel12-function`,
+`rel12-timing`, `rel12-final`, `rel12-views`), each rerun when the
 content of its inputs changes. `ROUTE_SETUP_REPAIR=0`,
 `ROUTE_ALLOW_OVERFLOW=1` and `ECO_SKIP=1` leave out setup repair at global
 route, the overflow gate and the ECO for a trial, and a run that uses them
