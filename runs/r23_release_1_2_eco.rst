@@ -122,8 +122,8 @@ follow.
                                                                without wires
    E22   E21 and loads off the path moved behind a buffer      Routed. Probe: -0.127 ns, TNS -0.520 ns, 8 failing,
          where a stage's cell has no stronger size             3 of them new in the estimator behind the buffers
-   E23   E21 with routing started before any change and the    Routing ended its stubborn-tile passes with 3 to
-         undone cells' orientation restored                    4 violations left (section 5)
+   E23   E21 with routing started before any change and the    Stopped by hand after 62 stubborn-tile passes (about
+         undone cells' orientation restored                    100 minutes of detailed routing) with 2 violations left
    ====  ====================================================  ==================================================
 
 The buffers of E22 were judged on nets that had no parasitics yet, and
@@ -158,7 +158,9 @@ extraction. It is not valid for sign-off as it stands (section 4).
 Hold at the fast corner is +0.041 ns in both modes, shift setup
 +16.51 ns, and the other corners pass. Left for the next runs:
 
-- E23's routing, and a second timing round on the first round's
+- E23's routing, which began from 1,008 violations (E21: 421) and did
+  not converge; its cause is not yet found. Then a second timing round
+  on the first round's
   extraction (``make rel12-timing`` runs two), so that sizes are judged
   on wires that exist.
 - The dot product's multiply (``imaginary_part[42]``, 38 cells, most of
@@ -169,3 +171,17 @@ Hold at the fast corner is +0.041 ns in both modes, shift setup
   names, unless a second timing round closes them.
 - The frozen exceptions (``make rel12-frozen``), the goals from the
   plan's size, the full sign-off run and the clean-checkout build.
+
+6. Releases 1.0 and 1.1 from a clean clone
+==========================================
+
+R27 is a clean clone of main with an empty build folder at eight
+threads. ``make views eco-views`` at commit 6f1f517 built releases 1.0
+and 1.1, and ``scripts/release_hashes.sh`` found all ten listed files of
+each equal to R26's to the byte (final database, netlist, DEF, scan
+chains, LEF, Liberty and SDC views). The clone was then brought to commit
+b589cad, whose ECO scripts take release 1.2's options, and
+``make eco-views`` ran release 1.1's source, synthesis, plan and function
+stages again; both releases' files again equal R26's to the byte. In the
+project's build folder, release 1.1's function stage run again with the
+changed scripts wrote ``5_3_eco.odb`` equal to F1's as well.

@@ -130,7 +130,8 @@ area reported by ``report_design_area``, SRAMs included.
    E20   0fde09f*  Hold step on pin names               Timing ECO    stopped     .          .           .           .      .
    E21   0fde09f*  Channel groups, 10 um move limit     Timing ECO    -0.128      -0.292     +0.041      .           0      .
    E22   0fde09f*  E21 and load splitting               Timing ECO    -0.127      -0.520     +0.041      .           0      .
-   E23   0fde09f*  Routing started first, orientation   Timing ECO    running     .          .           .           .      .
+   E23   0fde09f*  Routing started first, orientation   Timing ECO    stopped     .          .           .           2      .
+   R27   b589cad   Clean clone, releases 1.0 and 1.1    Views         .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -233,7 +234,9 @@ release 1.2's configuration while it named release 1.1's files; T1 is
 bench of release 1.2's configuration. The figures of F6 to E22 are the
 probe's on each result's own extraction, slow corner (hold: fast corner),
 functional mode. A commit marked * held the stage scripts before the
-changes that the record gives for that run.
+changes that the record gives for that run. R27 is a clean clone built
+at commit 6f1f517 and again at b589cad; its files of releases 1.0 and 1.1
+equal R26's to the byte (record R23, section 6).
 
 2. Records
 ==========

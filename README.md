@@ -104,11 +104,15 @@ cell Liberty, revision 0.1.3. Release 1.2 is not signed off yet.
   clocks and mends hold on the routed database, timed as sign-off times
   it. The best routed attempt so far (E21) leaves 6 endpoints failing at
   the slow corner, the worst -0.128 ns, with fast hold at +0.041 ns
-  (run record R23). It is not signed off and stands for no release.
+  (run record R23). It is not signed off and stands for no release. The
+  next attempt (E23) did not finish its detailed routing.
 - **Left:** closing those endpoints (a second timing round, or the base
   flow's rebuild that the release plan names after three attempts), the
   frozen exceptions and goals, the full sign-off run, the views in
   `views/release_1_2/`, and the build from a clean checkout.
+
+R27, a clean clone built at commits 6f1f517 and b589cad, rebuilt releases
+1.0 and 1.1 equal to R26 to the byte (run record R23, section 6).
 
 `make signoff` now builds all three releases. It compares releases 1.0
 and 1.1 to the byte with the files of their release build R26
