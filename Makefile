@@ -47,7 +47,7 @@ endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
         ci test-model bench early cases views own-checks check-layout check-current-density signoff signoff-1.0-1.1 \
-        eco-bench-ci rel12-bench-ci lanes proofs proofs-ci
+        eco-bench-ci rel12-bench-ci arith lanes proofs proofs-ci
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -404,7 +404,17 @@ rel12-bench-ci: $(REL12_DIR)/source.done
 	$(SIGNOFF) run signoff/acic_rel12.toml --only lock,design,bench \
 	    --out build/signoff/function_rel12_ci -j $(SIGNOFF_JOBS)
 
-ci: test-model bench eco-bench-ci rel12-bench-ci lanes proofs-ci ci-flow early
+# Release 1.2's arithmetic functions against the multiply operator, for
+# every input; the check must also fail on a mutated copy, and fail there
+# on mismatches, not on anything else.
+arith: $(REL12_DIR)/source.done
+	python3 tests/arith/run.py $(REL12_SOURCE)/rtl/acic_branch.sv
+	@if python3 tests/arith/run.py $(REL12_SOURCE)/rtl/acic_branch.sv --mutate > build/arith/mutated.log 2>&1; then \
+	    echo "arith: the mutated copy passed"; exit 1; fi
+	@grep -q "^arith: [0-9]* mismatches" build/arith/mutated.log || { echo "arith: the mutated copy failed without mismatches"; exit 1; }
+	@echo "arith: the mutated copy failed on mismatches, as it must"
+
+ci: test-model bench eco-bench-ci rel12-bench-ci arith lanes proofs-ci ci-flow early
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -309,3 +309,47 @@ in operation; it is kept, since it states when the count moves.
         the first cycle after a reset the registers still                test mode the sums are scan data and carry no function.     mismatches a seed, as the
         hold the tap chosen before it.                                                                                               finding says
    ===  =====================================================  ========  ==========================================================  ===============================
+
+8. Review of the dot products' Booth digits
+===========================================
+
+The third part of the release 1.2 patch registers each dot's sample as
+the radix-4 Booth digits of its two 10-bit parts (``dot_sample`` grows
+from 20 to 30 bits a dot), and the real and imaginary parts sum five
+rows of the tap selected by those digits in place of the multiply
+operator. A reviewer new to the change read it against the rest of the
+branch unit and ran the checks below on scratch copies outside the
+repository, which were not kept.
+
+.. table:: Runs of the Booth digit review
+
+   ==============================================  ================================================================
+   Run                                             Result
+   ==============================================  ================================================================
+   ``tests/arith/run.py`` on the patched unit      4,198,400 inputs checked, 0 mismatches; the mutated copy fails
+                                                   with 2,097,152
+   Branch unit of the first two parts against      0 mismatches in 48 million cycles (seeds 1 to 8 at two, four and
+   the new unit, side by side (Verilator),         eight lanes, 2 million cycles each, test mode toggled in seeds
+   random start and pass, memory latency 1 to 3,   6 to 8), with 8,700 to 28,428 starts and about 3,700 resets for
+   resets in either clock phase                    each lane count
+   The same bench with four wrong variants (a      Each fails within 100 cycles, with 103,254 to 197,685 mismatch
+   digit's sign dropped, a digit's carry           cycles in 200,000
+   dropped, real and imaginary digits swapped,
+   the two parts' digits in the other order)
+   Synthesized netlist of release 1.2              60 ``dot_sample`` flops, two copies of 30 bits, each copy driving
+                                                   its own multiplies; only the digit encoder is shared
+   ==============================================  ================================================================
+
+No fault was found in the function. The two findings are below.
+
+.. table:: Findings on the Booth digits
+
+   ===  =====================================================  ========  ==========================================================  ===============================
+   No.  Failing case                                           Severity  Fix                                                         Covered by
+   ===  =====================================================  ========  ==========================================================  ===============================
+   39   ``tests/arith/run.py`` checks the functions alone. A   Minor     Its header now says so. The call sites are covered by the   Release 1.2 bench (13 of 13
+        copy with the real and imaginary digits swapped, or              release 1.2 bench and by the sign-off equivalence check     items), side-by-side bench
+        with the parts' digits in the other order, passes it.            of the final netlist.                                       above
+   40   The comment on the sample register said twice, in      Minor     The two sentences are one.                                  Patch text
+        two sentences, that the multiplies start from flops.
+   ===  =====================================================  ========  ==========================================================  ===============================

@@ -376,6 +376,9 @@ binding paths and their budgets at the slow corner follow.
    Branch products         The sample and the tap of each product are selected for the
                            next cycle and registered, so each 10 x 12 multiply runs from
                            flops to its part register in one cycle, with no select before.
+                           From release 1.2 the sample is registered as the radix-4 Booth
+                           digits of its two parts, so each multiply starts from the
+                           selection of its five partial products.
    Branch terms            The pair stage adds the three products of a side in carry-save
                            form and splits each sum at bit 7, so that no add in it is
                            wider than 17 bits. The term cycle adds the lower carry and

@@ -1,10 +1,13 @@
-Release 1.2: the branch unit's two deepest paths, for timing on the kit's current cell library
+Release 1.2: the branch unit's deepest paths, for timing on the kit's current cell library
 
-The tap that each energy step adds is registered one cycle ahead, and the
-squares are summed as rows. The function and every cycle count are unchanged.
+The tap that each energy step adds is registered one cycle ahead, the
+squares are summed as rows, and each dot's sample is registered as the
+radix-4 Booth digits of its two parts, so that the dot products' multiplies
+start from their partial products. The function and every cycle count are
+unchanged.
 
 diff --git a/rtl/acic_branch.sv b/rtl/acic_branch.sv
-index 90c0d51..38bd6df 100644
+index 90c0d51..1f69bc6 100644
 --- a/rtl/acic_branch.sv
 +++ b/rtl/acic_branch.sv
 @@ -99,23 +99,11 @@ module acic_branch #(
@@ -129,5 +132,79 @@ index 90c0d51..38bd6df 100644
 +        square_i     <= square12(magnitude_i);
 +        square_q     <= square12(magnitude_q);
          square_large <= magnitude_large;
+     end
+ 
+@@ -388,13 +438,14 @@ module acic_branch #(
+         working <= incoming;
+ 
+     // The sample is selected from the working word and index of the next
+-    // cycle and registered, so that the multiplies start from flops. Each
+-    // dot takes its own copy to keep the fanout low, and the synthesis
+-    // script keeps the copies apart.
++    // cycle and registered as the radix-4 Booth digits of its two parts,
++    // so that the multiplies start from their partial products. Each dot
++    // takes its own copy to keep the fanout low, and the synthesis script
++    // keeps the copies apart.
+     logic                  sample_clk;
+     logic [59:0]           working_next;
+     logic [19:0]           sample_next;
+-    logic [DOTS-1:0][19:0] dot_sample;
++    logic [DOTS-1:0][29:0] dot_sample;
+ 
+     assign working_next = word_advance ? incoming : working;
+ 
+@@ -413,8 +464,23 @@ module acic_branch #(
+         .gated_clk (sample_clk)
+     );
+ 
++    // Digit k of a 10-bit part s, from bits 2k+1, 2k and 2k-1 (bit -1 is
++    // 0), is 0, +-1 or +-2: bits 3k, 3k+1 and 3k+2 flag one, two and the
++    // sign.
++    function automatic logic [14:0] booth_digits(input logic [9:0] s);
++        logic [14:0] digits;
++        logic        below;
++        for (int k = 0; k < 5; k++) begin
++            below             = (k == 0) ? 1'b0 : s[2*k-1];
++            digits[3*k]       = s[2*k] ^ below;
++            digits[3*k + 1]   = (s[2*k+1] & ~s[2*k] & ~below) | (~s[2*k+1] & s[2*k] & below);
++            digits[3*k + 2]   = s[2*k+1];
++        end
++        return digits;
++    endfunction
++
+     always_ff @(posedge sample_clk)
+-        dot_sample <= {DOTS{sample_next}};
++        dot_sample <= {DOTS{booth_digits(sample_next[19:10]), booth_digits(sample_next[9:0])}};
+ 
+     // -----------------------------------------------------------------------
+     // Products x(k) = rI tI(k) + rQ tQ(k)
+@@ -465,10 +531,27 @@ module acic_branch #(
+         .gated_clk (parts_clk)
+     );
+ 
++    // The signed product of a 10-bit part, given by its Booth digits, and a
++    // 12-bit tap, modulo 2^22: the sum of the five rows, each the tap, twice
++    // the tap or zero, complemented for a negative digit, with the
++    // complement's carry at the row's lowest bit.
++    function automatic logic [21:0] digits_multiply(input logic [14:0] digits, input logic [11:0] tap);
++        logic [21:0] tap_wide;
++        logic [21:0] total;
++        tap_wide = 22'($signed(tap));
++        total    = '0;
++        for (int k = 0; k < 5; k++)
++            total = total
++                  + 22'(((({22{digits[3*k]}} & tap_wide) | ({22{digits[3*k + 1]}} & (tap_wide << 1)))
++                         ^ {22{digits[3*k + 2]}}) << (2 * k))
++                  + (22'(digits[3*k + 2]) << (2 * k));
++        return total;
++    endfunction
++
+     always_ff @(posedge parts_clk) begin
+         for (int u = 0; u < DOTS; u++) begin
+-            real_part[22*u +: 22]      <= 22'($signed(dot_sample[u][9:0]) * $signed(dot_tap_i[u]));
+-            imaginary_part[22*u +: 22] <= 22'($signed(dot_sample[u][19:10]) * $signed(dot_tap_q[u]));
++            real_part[22*u +: 22]      <= digits_multiply(dot_sample[u][14:0], dot_tap_i[u]);
++            imaginary_part[22*u +: 22] <= digits_multiply(dot_sample[u][29:15], dot_tap_q[u]);
+         end
      end
  
