@@ -436,6 +436,79 @@ proc new_loads {net} {
     return $loads
 }
 
+# A signal whose nets are all at the fanout limit gets a buffer of its own
+# beside the load of its tree nearest to the new pin: the buffer takes that
+# load's place on its net, and drives the load and the new pins.
+set split_index 0
+proc split_for_load {root point} {
+    set best NULL
+    foreach candidate [signal_nets $root] {
+        set reach [distance [net_driver_xy $candidate] $point]
+        if {$best eq "NULL" || $reach < $best_reach} {
+            set best $candidate
+            set best_reach $reach
+        }
+    }
+    set load NULL
+    foreach iterm [$best getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} continue
+        set reach [distance [pin_xy $iterm] $point]
+        if {$load eq "NULL" || $reach < $load_reach} {
+            set load $iterm
+            set load_reach $reach
+        }
+    }
+    if {$load eq "NULL"} { return NULL }
+    set name "${::tag}_split_$::split_index"
+    set buffer [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_4] $name]
+    set net    [odb::dbNet_create $::block "${::tag}_net_split_$::split_index"]
+    incr ::split_index
+    $buffer setLocation {*}[pin_xy $load]
+    $buffer setPlacementStatus PLACED
+    $load disconnect
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    $load connect $net
+    utl::report "ECO: [$best getName] full, $name takes [[$load getInst] getName]/[[$load getMTerm] getName] and the new loads"
+    return $net
+}
+
+# Where every leaf net of a clock is full, a new leaf buffer of the same
+# master joins the net that drives the nearest leaf's buffer, so that the
+# new registers sit as many buffers below the root as their neighbours.
+set leaf_index 0
+proc clock_leaf {root point} {
+    set best NULL
+    foreach candidate [signal_nets $root] {
+        if {![drives_register_clock $candidate]} continue
+        set driver [[$candidate getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+        set parent [[$driver findITerm A] getNet]
+        if {[net_loads $parent] + 1 > $::fanout_limit} continue
+        set reach [distance [pin_xy [$candidate getFirstOutput]] $point]
+        if {$best eq "NULL" || $reach < $best_reach} {
+            set best $candidate
+            set best_reach $reach
+        }
+    }
+    if {$best eq "NULL"} { return NULL }
+    set driver [[$best getFirstOutput] getInst]
+    set name   "${::tag}_clock_leaf_$::leaf_index"
+    set buffer [odb::dbInst_create $::block [$driver getMaster] $name]
+    set net    [odb::dbNet_create $::block "${::tag}_net_clock_leaf_$::leaf_index"]
+    incr ::leaf_index
+    $net setSigType CLOCK
+    if {[$best getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$best getNonDefaultRule]
+    }
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    utl::report "ECO: [$best getName] full, $name joins [[[$driver findITerm A] getNet] getName] beside [$driver getName]"
+    return $net
+}
+
 set shared_nets [lsort -unique [concat \
     [lmap {name entry} [dict get $plan nets] {if {[dict get $entry kind] ne "new"} {dict get $nets $name} else continue}] \
     [list $scan_enable]]]
@@ -450,6 +523,15 @@ foreach net $shared_nets {
             # Every net below the one named is full: the signal is taken
             # from the whole buffer tree that carries it.
             set target [nearest_signal_net [signal_root $net] [pin_xy $iterm] 1 $clock]
+        }
+        if {$target eq "NULL" && !$clock} {
+            # The whole tree is full: a new buffer takes the place of the
+            # nearest load of the nearest net, and carries that load and
+            # the new ones.
+            set target [split_for_load [signal_root $net] [pin_xy $iterm]]
+        }
+        if {$target eq "NULL" && $clock} {
+            set target [clock_leaf [signal_root $net] [pin_xy $iterm]]
         }
         if {$target eq "NULL"} {
             error "eco: no net of [$net getName] has room for [[$iterm getInst] getName]"

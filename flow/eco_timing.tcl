@@ -105,11 +105,6 @@ foreach inst [$block getInsts] {
     dict set start_orients [$inst getName] [$inst getOrient]
 }
 
-# Incremental routing starts before any change: a net made before it
-# starts gets no route (six hold nets of run E21).
-remove_fillers
-global_route -start_incremental
-
 # ---------------------------------------------------------------------------
 # Drive and wire: sizes of the failing paths' cells
 # ---------------------------------------------------------------------------
@@ -138,6 +133,10 @@ proc stronger {master} {
     set index [lsearch -exact $list $master]
     if {$index < 0 || $index == [llength $list] - 1} { return "" }
     return [lindex $list [expr {$index + 1}]]
+}
+
+proc distance_xy {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 proc failing_paths {margin} {
@@ -198,10 +197,106 @@ set resized [lsort -unique $resized]
 utl::report "ECO timing: [llength $resized] cells resized in $trials trials"
 report_round sized
 
+# Incremental routing starts after the sizing trials and before any net is
+# made: a net made before it starts gets no route (six hold nets of run
+# E21), and every trial made after it starts is routed again, kept or not
+# (run E23 began detailed routing from 1,008 violations and stalled). Each
+# kept size is undone and made again once routing has started, so that the
+# router takes its nets as changed.
+remove_fillers
+global_route -start_incremental
+foreach name $resized {
+    set inst  [$block findInst $name]
+    set sized [$inst getMaster]
+    $inst swapMaster [$db findMaster [dict get $start_masters $name]]
+    $inst swapMaster $sized
+}
+
 # ---------------------------------------------------------------------------
 # Clock: late capture clocks for what still misses
 # ---------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
+# Wire: buffers of the failing paths moved toward their pins (ECO_MOVES=1)
+# ---------------------------------------------------------------------------
+# A buffer of a failing path that stands off the line between its driver
+# and its loads moves to their median point, where that saves over 20 um
+# of wire. The timer cannot judge the move on the old parasitics, so the
+# next round's extraction does.
+set relocated {}
+if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES)} {
+    set buffers {}
+    foreach path [failing_paths $setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ni $buffers} {
+                lappend buffers [$inst getName]
+            }
+        }
+    }
+    foreach name $buffers {
+        set inst   [$block findInst $name]
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
+        set points {}
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { lappend points [[$iterm getInst] getLocation] }
+        }
+        foreach bterm [$input getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
+        }
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} { lappend points [[$iterm getInst] getLocation] }
+        }
+        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+        set target [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
+        set before 0
+        set after  0
+        foreach point $points {
+            set before [expr {$before + [distance_xy [$inst getLocation] $point]}]
+            set after  [expr {$after + [distance_xy $target $point]}]
+        }
+        if {($before - $after) / double($dbu) > 20.0} {
+            $inst setLocation {*}$target
+            lappend relocated $name
+        }
+    }
+    utl::report "ECO timing: [llength $relocated] of [llength $buffers] buffers of failing paths moved toward their pins"
+}
+
+set clock_before [dict create]
+foreach inst [$block getInsts] {
+    dict set clock_before [$inst getName] 1
+}
+set setup_before [sta::worst_slack -corner slow -max]
+set tns_before   [sta::total_negative_slack -corner slow -max]
 set clock_buffers [delay_capture_clocks -margin $setup_margin]
+
+# The step judges each register on its own endpoint. Where it leaves the
+# worst or total slack below what sizing left (run E24: -0.067 to
+# -0.079 ns), its buffers are all taken out again.
+if {$clock_buffers && ([sta::worst_slack -corner slow -max] < $setup_before - 1e-4 ||
+                       [sta::total_negative_slack -corner slow -max] < $tns_before - 1e-4)} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $clock_before [$inst getName]]} continue
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    utl::report "ECO timing: the capture clocks' $clock_buffers buffers lost setup, taken out"
+    set clock_buffers 0
+}
 report_round clocks
 
 # ---------------------------------------------------------------------------
@@ -267,7 +362,8 @@ report_round hold
 set touched_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName] ||
+        $name in $relocated} {
         lappend touched_insts $inst
     }
 }
@@ -309,13 +405,16 @@ legalize_touched $touched_insts
 set undone {}
 foreach inst $touched_insts {
     set name [$inst getName]
-    if {![dict exists $start_places $name]} continue
+    if {![dict exists $start_places $name] || $name in $relocated} continue
     lassign [dict get $start_places $name] x0 y0
     lassign [$inst getLocation] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $move_limit} {
+        # The orientation goes first: setOrient keeps the origin, so after
+        # setLocation it would shift the cell by a row (run E24 stalled in
+        # detailed routing on such an overlap).
         $inst swapMaster [$db findMaster [dict get $start_masters $name]]
-        $inst setLocation $x0 $y0
         $inst setOrient [dict get $start_orients $name]
+        $inst setLocation $x0 $y0
         lappend undone $name
     }
 }
@@ -379,6 +478,12 @@ set added [lmap inst $touched_insts {if {[dict exists $start_masters [$inst getN
 puts $file "added [llength $added]"
 foreach inst $added {
     puts $file "  [$inst getName] [[$inst getMaster] getName]"
+}
+if {[llength $relocated]} {
+    puts $file "moved [llength $relocated]"
+    foreach name $relocated {
+        puts $file "  $name"
+    }
 }
 puts $file "clock buffers $clock_buffers"
 puts $file "hold inputs [llength $delayed]"

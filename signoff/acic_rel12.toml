@@ -1,7 +1,7 @@
 # ===========================================================================
 # acic_rel12.toml  Sign-off configuration of release 1.2 of acic
 # ===========================================================================
-include = "signoff/acic_rel12.limits.toml"
+include = ["signoff/acic_rel12.limits.toml", "signoff/acic_rel12_frozen.toml"]
 design = "eco/design_rel12.json"
 patience = 4
 
@@ -68,6 +68,23 @@ reason = "the AXI4-Lite protection attributes, the unused sample bits and TUSER 
 what   = "constant_output"
 names  = ["m_axis_tuser[7]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the interface specification fixes these bits at zero: TUSER bit 7, and the low response bit, since only OKAY and SLVERR are answered"
+
+# Size of the change, from the cone plan of flow/eco_cones.py: 3,837 cells
+# (3,809 copied gates and 28 new flops) on 4,302 nets (3,837 new and 465
+# boundary nets). Buffering, hold and sizing may add half as many cells and
+# nets again, and sizing may move one start cell for every twenty cells of
+# the plan. The frozen exceptions are in signoff/acic_rel12_frozen.toml.
+[[goal]]
+figure = "cells_added"
+max = 5756
+
+[[goal]]
+figure = "cells_moved"
+max = 192
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6453
 
 # Hand-off views
 [[rebuilt]]
