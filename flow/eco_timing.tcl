@@ -135,10 +135,6 @@ proc stronger {master} {
     return [lindex $list [expr {$index + 1}]]
 }
 
-proc distance_xy {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 proc failing_paths {margin} {
     return [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max [expr {$margin - 1e-4}]]
@@ -215,59 +211,6 @@ foreach name $resized {
 # ---------------------------------------------------------------------------
 # Clock: late capture clocks for what still misses
 # ---------------------------------------------------------------------------
-# ---------------------------------------------------------------------------
-# Wire: buffers of the failing paths moved toward their pins (ECO_MOVES=1)
-# ---------------------------------------------------------------------------
-# A buffer of a failing path that stands off the line between its driver
-# and its loads moves to their median point, where that saves over 20 um
-# of wire. The timer cannot judge the move on the old parasitics, so the
-# next round's extraction does.
-set relocated {}
-if {[info exists ::env(ECO_MOVES)] && $::env(ECO_MOVES)} {
-    set buffers {}
-    foreach path [failing_paths $setup_margin] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set inst [sta::sta_to_db_inst [$pin instance]]
-            if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ni $buffers} {
-                lappend buffers [$inst getName]
-            }
-        }
-    }
-    foreach name $buffers {
-        set inst   [$block findInst $name]
-        set input  [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] eq "CLOCK" || [$output getSigType] eq "CLOCK"} continue
-        set points {}
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal]} { lappend points [[$iterm getInst] getLocation] }
-        }
-        foreach bterm [$input getBTerms] {
-            set box [$bterm getBBox]
-            lappend points [list [$box xMin] [$box yMin]]
-        }
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} { lappend points [[$iterm getInst] getLocation] }
-        }
-        set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-        set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-        set target [list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]]
-        set before 0
-        set after  0
-        foreach point $points {
-            set before [expr {$before + [distance_xy [$inst getLocation] $point]}]
-            set after  [expr {$after + [distance_xy $target $point]}]
-        }
-        if {($before - $after) / double($dbu) > 20.0} {
-            $inst setLocation {*}$target
-            lappend relocated $name
-        }
-    }
-    utl::report "ECO timing: [llength $relocated] of [llength $buffers] buffers of failing paths moved toward their pins"
-}
-
 set clock_before [dict create]
 foreach inst [$block getInsts] {
     dict set clock_before [$inst getName] 1
@@ -362,8 +305,7 @@ report_round hold
 set touched_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName] ||
-        $name in $relocated} {
+    if {![dict exists $start_masters $name] || [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
         lappend touched_insts $inst
     }
 }
@@ -405,7 +347,7 @@ legalize_touched $touched_insts
 set undone {}
 foreach inst $touched_insts {
     set name [$inst getName]
-    if {![dict exists $start_places $name] || $name in $relocated} continue
+    if {![dict exists $start_places $name]} continue
     lassign [dict get $start_places $name] x0 y0
     lassign [$inst getLocation] x1 y1
     if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $move_limit} {
@@ -478,12 +420,6 @@ set added [lmap inst $touched_insts {if {[dict exists $start_masters [$inst getN
 puts $file "added [llength $added]"
 foreach inst $added {
     puts $file "  [$inst getName] [[$inst getMaster] getName]"
-}
-if {[llength $relocated]} {
-    puts $file "moved [llength $relocated]"
-    foreach name $relocated {
-        puts $file "  $name"
-    }
 }
 puts $file "clock buffers $clock_buffers"
 puts $file "hold inputs [llength $delayed]"
