@@ -69,14 +69,16 @@ what   = "constant_output"
 names  = ["m_axis_tuser[7]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the interface specification fixes these bits at zero: TUSER bit 7, and the low response bit, since only OKAY and SLVERR are answered"
 
-# Size of the change, from the cone plan of flow/eco_cones.py: 3,837 cells
-# (3,809 copied gates and 28 new flops) on 4,302 nets (3,837 new and 465
-# boundary nets). Buffering, hold and sizing may add half as many cells and
-# nets again, and sizing may move one start cell for every twenty cells of
-# the plan. The frozen exceptions are in signoff/acic_rel12_frozen.toml.
+# Size of the change, from the cone plan of flow/eco_cones.py: 3,851 cells
+# (3,823 copied gates and 28 new flops) with 12,259 signal pins (the new
+# flops' scan pins included). As in release 1.1, buffering, hold and sizing
+# may add half as many cells again, and at most one net per signal pin of
+# the change is routed again. Sizing may move one start cell for every
+# twenty cells of the plan. The frozen exceptions are in
+# signoff/acic_rel12_frozen.toml.
 [[goal]]
 figure = "cells_added"
-max = 5756
+max = 5777
 
 [[goal]]
 figure = "cells_moved"
@@ -84,7 +86,7 @@ max = 192
 
 [[goal]]
 figure = "nets_rerouted"
-max = 6453
+max = 12259
 
 # Hand-off views
 [[rebuilt]]
