@@ -731,8 +731,36 @@ hold_start 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -max_passes 10 -skip_pin_swap -skip_gate_cloning
 hold_start 0
+
+# A start cell that the resizer gave a wider size can overlap its
+# neighbour (E29: a sample digit register over u_regen.done); it is
+# legalized with the new cells.
+proc overlapping_resized {} {
+    set resized {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_masters $name] && [dict get $::start_masters $name] ne [[$inst getMaster] getName]} {
+            lappend resized $inst
+        }
+    }
+    set overlapping {}
+    foreach inst $resized {
+        set box [$inst getBBox]
+        foreach other [$::block getInsts] {
+            if {$other eq $inst || [[$other getMaster] isBlock]} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+                [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+                lappend overlapping $inst
+                break
+            }
+        }
+    }
+    return $overlapping
+}
+
 set new_insts [change_insts]
-legalize $new_insts
+legalize [concat $new_insts [overlapping_resized]]
 
 estimate_parasitics -placement
 report_change_timing sized
@@ -801,6 +829,37 @@ for {set round 0} {$round < 3 && $antenna_nets} {incr round} {
     detailed_route {*}$route_arguments
     set antenna_nets [check_antennas]
     utl::report "ECO antenna round $round: $antenna_nets nets left"
+}
+
+# A new cell that overlaps another after routing (E29 stopped here on one)
+# is legalized again with every other cell held, and its nets are routed
+# again.
+if {[catch {check_placement -verbose -report_file_name $report_dir/${tag}_function_placement.rpt}]} {
+    set new_insts [change_insts]
+    set before [dict create]
+    foreach inst $new_insts {
+        dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+    global_route -start_incremental
+    legalize $new_insts
+    set again [dict create]
+    foreach inst $new_insts {
+        if {[list [$inst getLocation] [$inst getOrient]] eq [dict get $before [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set again [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $again] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "ECO: placement check failed after routing, [dict size $again] nets of moved new cells routed again"
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_arguments
 }
 
 # ---------------------------------------------------------------------------
