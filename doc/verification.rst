@@ -194,6 +194,30 @@ because its counterexample lies past cycle 160. ``tests/proofs/run.py``
 lists the CFAR proof as not proved until a proof closes, and the mutant
 stays a survivor of the sign-off command's draw.
 
+For release 1.2 the CFAR mutant was tried with an induction of a
+different kind. Run P6 adds invariants of the original copy's control to
+the CFAR miter (``tests/proofs/cfar_timeline.sv``). The burst memory never
+stalls the estimator, so after a start the request and response counters,
+the CFAR squares and the serial test follow the count of cycles since
+start, and only the matrix can wait for its coefficients. The 32
+invariants tie these registers to that count and bound the matrix's
+progress by it. One of them states that the taps of pass 1 are finished
+only after ``decided`` is set. SBY proves all of them together by
+2-induction with Yices in about 2 s under A1, A2, A5 and A6
+(``sby -f cfar_timeline.sby prove`` in ``tests/proofs``, once ``run.py``
+has made the mutant copy). With the ``--bad`` edit applied to the original,
+the induction fails, and the bounded task finds the counterexample at
+step 147. The equivalence itself is still not proved (run P7). The miter
+was given these invariants, ``decided`` of the original implying that of
+the mutant, and every other register of the two copies equal. On it the
+induction step with Yices had not returned after 45 min, and PDR, with and
+without signal correspondence first, did not close within 20 min. The
+mutant therefore remains a survivor. Beyond the 200-cycle bound its
+equivalence rests on the proved invariant and on ``decided`` joining
+``done`` only through ``taps_finished``. P6 and P7 ran at commit 14814b2
+on scratch copies of the miter; P6 was run again at commit f009b37 and
+passed.
+
 4. What is not covered here
 ===========================
 
