@@ -340,7 +340,7 @@ repository, which were not kept.
                                                    its own multiplies; only the digit encoder is shared
    ==============================================  ================================================================
 
-No fault was found in the function. The two findings are below.
+The findings are below.
 
 .. table:: Findings on the Booth digits
 
@@ -352,4 +352,14 @@ No fault was found in the function. The two findings are below.
         with the parts' digits in the other order, passes it.            of the final netlist.                                       above
    40   The comment on the sample register said twice, in      Minor     The two sentences are one.                                  Patch text
         two sentences, that the multiplies start from flops.
+   41   Found by sign-off run S28, not by the review: the      Major     The expected sample's sum registers are rebuilt whole       Sign-off equivalence check on
+        plan reused seven gate outputs of release 1.1 in the             (``eco/branch_depth.rebuild``), so their cones reuse no     the rebuilt layout
+        cone of ``sum_i[14]``, equal to the new signals on               gate of release 1.1
+        random values only, and the layout's next state of
+        that register differs from the synthesized netlist
    ===  =====================================================  ========  ==========================================================  ===============================
+
+No fault was found in the function of the patch itself. Finding 41 is a
+fault of the ECO plan, whose reuse of released gates rests on random
+simulation, as ``flow/eco_cones.py`` states; only the equivalence check
+proves a plan.

@@ -132,6 +132,18 @@ area reported by ``report_design_area``, SRAMs included.
    E22   0fde09f*  E21 and load splitting               Timing ECO    -0.127      -0.520     +0.041      .           0      .
    E23   0fde09f*  Routing started first, orientation   Timing ECO    stopped     .          .           .           2      .
    R27   b589cad   Clean clone, releases 1.0 and 1.1    Views         .           .          .           .           .      .
+   B2    17b6bc2   Release 1.2 bench, Booth digits      Bench         .           .          .           .           .      .
+   F8    7c23550   Booth digits, full nets split        Function ECO  -0.912      -27.96     +0.004      .           0      .
+   E24   7c23550*  Routing started after sizing         Timing ECO    stopped     .          .           .           3      .
+   E25   7c23550   Two rounds on F8                     Timing ECO    -0.068      -0.127     +0.041      .           0      .
+   T5    7c23550   Probe of E25's final database        Timing probe  -0.068      -0.127     +0.041      .           .      .
+   S28   7c23550   E25, whole sign-off run              Sign-off      -0.068      -0.127     +0.040      .           0      1,614,407
+   E27   7c23550   Path buffers moved to medians        Timing ECO    -0.345      -2.178     +0.041      .           0      .
+   E28   7c23550*  repair_timing in the stage           Timing ECO    crashed     .          .           .           .      .
+   S29   358d0f2   E25, frozen check alone              Sign-off      .           .          .           .           .      .
+   E29   358d0f2   Sum registers rebuilt whole          Function ECO  stopped     .          .           .           0      .
+   F9    160c15f   Resized start cells legalized        Function ECO  routed      .          .           .           0      .
+   R28   160c15f   Release 1.1 function stage again     Function ECO  .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -238,6 +250,18 @@ changes that the record gives for that run. R27 is a clean clone built
 at commit 6f1f517 and again at b589cad; its files of releases 1.0 and 1.1
 equal R26's to the byte (record R23, section 6).
 
+B2 to E28 are release 1.2's runs of record R24, in the project's build
+folder. F8's figures are those of E25's first round on F8's own
+extraction. E25, T5 and S28 came from ``make`` at eight threads, E24, E27
+and E28 by hand at six. S28 is the whole sign-off run on E25's final
+database, whose timing equals T5's to the picosecond. S29 is the frozen
+check alone on E25 with the regenerated exceptions. E29 is ``make
+rel12-final`` after the plan's change, stopped by its function stage's
+placement check; F9 is that stage run again by hand at six threads with
+the fix, to routing only. R28 is release 1.1's function stage with the
+stage script of commit 160c15f at eight threads, which wrote
+``5_3_eco.odb`` equal to the byte to release 1.1's released database.
+
 2. Records
 ==========
 
@@ -264,3 +288,4 @@ equal R26's to the byte (record R23, section 6).
 - R21, Release 1.1 as a functional ECO on release 1.0 (R25 and R26)
 - R22, Release 1.1 timed on the kit's Liberty (S27, T1)
 - R23, Release 1.2 ECO attempts (F3 to F7, E17 to E23)
+- R24, Release 1.2: dot products and the timing stage's routing (B2 to E29)

@@ -97,19 +97,24 @@ cell Liberty, revision 0.1.3. Release 1.2 is not signed off yet.
   (T1). Run record R22 groups the 17 by cause: 8 of logic depth in the
   branch unit, 6 of drive or wire, 3 of clock.
 - **Change:** `eco/branch_depth.patch` registers the energy step's tap
-  one cycle ahead and sums the squares as rows. The bench passes
-  bit-exact on it, with release 1.1's cycle counts (B1).
+  one cycle ahead, sums the squares as rows, and registers each dot's
+  sample as radix-4 Booth digits, so that the dot products' multiplies
+  start from their partial products. The bench passes bit-exact on it,
+  with release 1.1's cycle counts (B2), and `make arith` compares the
+  patch's arithmetic with the multiply operator for every input.
 - **ECO:** `flow/eco_function.tcl` copies the patch's cones into release
-  1.1's database, and `flow/eco_timing.tcl` sizes cells, delays capture
-  clocks and mends hold on the routed database, timed as sign-off times
-  it. The best routed attempt so far (E21) leaves 6 endpoints failing at
-  the slow corner, the worst -0.128 ns, with fast hold at +0.041 ns
-  (run record R23). It is not signed off and stands for no release. The
-  next attempt (E23) did not finish its detailed routing.
-- **Left:** closing those endpoints (a second timing round, or the base
-  flow's rebuild that the release plan names after three attempts), the
-  frozen exceptions and goals, the full sign-off run, the views in
-  `views/release_1_2/`, and the build from a clean checkout.
+  1.1's database (F8: 4,037 cells added, 4,416 removed, 4,676 nets
+  routed again), and `flow/eco_timing.tcl` sizes cells, delays capture
+  clocks and mends hold on the routed database in two rounds, timed as
+  sign-off times it (E25). On E25's final database
+  `scripts/timing_probe.tcl` (T5) reads -0.068 ns of setup at the slow
+  corner, 3 endpoints failing (TNS -0.127 ns), all lane branch sums, and
+  fast hold at +0.041 ns; the other corners and shift mode pass (run
+  record R24). It is not signed off and stands for no release.
+- **Left:** the three lane endpoints, whose branch phase select crosses
+  about 650 um of wire before the register file's multiplexer, the full
+  sign-off run passing, the views in `views/release_1_2/`, and the build
+  from a clean checkout.
 
 R27, a clean clone built at commits 6f1f517 and b589cad, rebuilt releases
 1.0 and 1.1 equal to R26 to the byte (run record R23, section 6).
