@@ -246,16 +246,26 @@ The check's report names ``u_detector.u_branch.dot_sample[21]`` over
 ``u_regen.done``. The digit register loads a new net, so it is left free
 for the resizer, which gave it a wider size in place, and only new cells
 were legalized after the resizer. Such a resized start cell that overlaps
-another is now legalized with the new cells (F9), and a placement check
+another is now legalized with the new cells, and a placement check
 that still fails after routing legalizes the new cells again and routes
-their nets again. S29, the sign-off command's frozen check alone on E25
+their nets again. F9, the function stage run again by hand with this fix
+at six threads, legalized 4,037 cells where E29 had legalized 4,036,
+passed its placement check and routed to no violation: 4,051 cells added,
+4,416 removed and 4,678 nets routed again. On its own extraction it
+reads -0.932 ns at the slow corner with 72 endpoints failing (TNS
+-29.24 ns), as F8 did before the timing stage (-0.912 ns, 71 failing).
+Release 1.1's function stage with the changed script (R28) wrote its
+released database to the byte. S29, the sign-off command's frozen check alone on E25
 with the leaf buffer listed, passed 7 of 7 items (4,054 cells added, 83
 moved, 9,905 nets routed again, each within its goal).
 
 7. What was not run
 ===================
 
-- No sign-off run has passed on release 1.2.
+- No sign-off run has passed on release 1.2. The timing stage, finish
+  and sign-off were not run on the rebuilt sum registers (after F9), so
+  S28's equivalence failure is fixed in the plan but not yet proved
+  fixed.
 - The clean-checkout build of release 1.2 was not run this session.
 - E24 and E27 ran by hand at six threads. F8 ran by hand at eight
   threads with the stage of commit 7c23550, and its stamp was written by

@@ -142,7 +142,7 @@ area reported by ``report_design_area``, SRAMs included.
    E28   7c23550*  repair_timing in the stage           Timing ECO    crashed     .          .           .           .      .
    S29   358d0f2   E25, frozen check alone              Sign-off      .           .          .           .           .      .
    E29   358d0f2   Sum registers rebuilt whole          Function ECO  stopped     .          .           .           0      .
-   F9    160c15f   Resized start cells legalized        Function ECO  routed      .          .           .           0      .
+   F9    160c15f   Resized start cells legalized        Function ECO  -0.932      -29.24     .           .           0      .
    R28   160c15f   Release 1.1 function stage again     Function ECO  .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
@@ -258,7 +258,8 @@ database, whose timing equals T5's to the picosecond. S29 is the frozen
 check alone on E25 with the regenerated exceptions. E29 is ``make
 rel12-final`` after the plan's change, stopped by its function stage's
 placement check; F9 is that stage run again by hand at six threads with
-the fix, to routing only. R28 is release 1.1's function stage with the
+the fix, to routing only, with the probe's figures on its own
+extraction. R28 is release 1.1's function stage with the
 stage script of commit 160c15f at eight threads, which wrote
 ``5_3_eco.odb`` equal to the byte to release 1.1's released database.
 

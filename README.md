@@ -111,9 +111,16 @@ cell Liberty, revision 0.1.3. Release 1.2 is not signed off yet.
   corner, 3 endpoints failing (TNS -0.127 ns), all lane branch sums, and
   fast hold at +0.041 ns; the other corners and shift mode pass (run
   record R24). It is not signed off and stands for no release.
+- **Sign-off run S28** on E25 passed 25 checks, DRC and LVS among them,
+  and failed slack (the three lane endpoints), equivalence (`sum_i[14]`,
+  where the plan had reused released gates on equal random values; the
+  sum registers are now rebuilt whole), the frozen check (a new clock
+  leaf buffer, now listed), a goal, and the views and record that follow
+  a passing run.
 - **Left:** the three lane endpoints, whose branch phase select crosses
-  about 650 um of wire before the register file's multiplexer, the full
-  sign-off run passing, the views in `views/release_1_2/`, and the build
+  about 650 um of wire before the register file's multiplexer; the
+  timing stage and sign-off on the rebuilt sum registers (the function
+  stage F9 routed); the views in `views/release_1_2/`; and the build
   from a clean checkout.
 
 R27, a clean clone built at commits 6f1f517 and b589cad, rebuilt releases
