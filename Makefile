@@ -318,7 +318,7 @@ $(REL12_STAMPS)/function.sha: $(REL12_DIR)/eco_plan.json $(ECO_DIR)/6_final.odb 
 $(REL12_DIR)/5_2_function.odb: $(REL12_STAMPS)/function.sha
 	@mkdir -p $(REL12_DIR)/logs
 	BUILD_DIR=$(REL12_DIR) BASE_DB=$(ECO_DIR)/6_final.odb ECO_PLAN=$(REL12_DIR)/eco_plan.json \
-	    BASE_CHAINS=$(ECO_DIR)/scan_chains.txt ECO_TAG=rel12 ECO_OUT=$@ ECO_GLOBAL_PLACE=1 \
+	    BASE_CHAINS=$(ECO_DIR)/scan_chains.txt ECO_TAG=rel12 ECO_OUT=$@ ECO_GLOBAL_PLACE=1 ECO_CHAIN_LIMIT=4 \
 	    $(OPENROAD) flow/eco_function.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_function.log
 	@cat $(REL12_DIR)/reports/rel12_function_timing.txt
 

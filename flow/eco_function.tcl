@@ -730,7 +730,65 @@ report_change_timing placed
 hold_start 1
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -max_passes 10 -skip_pin_swap -skip_gate_cloning
+
+# The resizer can string buffers in series on one net, each with one load,
+# and then fail on it. In E31 a chain of 25 of them, stacked within 15 um,
+# took the dot product's real_part[32] to -0.625 ns, and the timing
+# stage's sizes on it moved too far to be kept. With ECO_CHAIN_LIMIT=N
+# (release 1.2's stage), each chain of N or more such buffers that the
+# resizer added is taken out whole; release 1.1's stage runs without it.
+
+# The one chained buffer that a buffer's output feeds alone, if any
+proc next_in_chain {inst made} {
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] == 1 && [dict exists $made [[lindex $loads 0] getName]] &&
+        [llength [$output getBTerms]] == 0} {
+        return [lindex $loads 0]
+    }
+    return ""
+}
+
+proc resizer_chains {limit} {
+    set made [dict create]
+    foreach inst [change_insts] {
+        if {[string match rebuffer* [$inst getName]] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            dict set made [$inst getName] $inst
+        }
+    }
+    set fed [dict create]
+    dict for {name inst} $made {
+        set next [next_in_chain $inst $made]
+        if {$next ne ""} { dict set fed [$next getName] 1 }
+    }
+    set names {}
+    dict for {name inst} $made {
+        if {[dict exists $fed $name]} continue
+        set chain [list $name]
+        set next [next_in_chain $inst $made]
+        while {$next ne ""} {
+            lappend chain [$next getName]
+            set next [next_in_chain $next $made]
+        }
+        if {[llength $chain] >= $limit} {
+            lappend names {*}$chain
+            utl::report "ECO function: resizer chain of [llength $chain] buffers from $name taken out"
+        }
+    }
+    return $names
+}
 hold_start 0
+if {[info exists ::env(ECO_CHAIN_LIMIT)]} {
+    set chain_names [resizer_chains $::env(ECO_CHAIN_LIMIT)]
+    # remove_buffers with no name would take out every buffer
+    if {[llength $chain_names]} {
+        remove_buffers {*}$chain_names
+    }
+    utl::report "ECO function: [llength $chain_names] chained resizer buffers taken out"
+}
 
 # A start cell that the resizer gave a wider size can overlap its
 # neighbour (E29: a sample digit register over u_regen.done); it is

@@ -23,7 +23,11 @@
 #                  then restores the margin)
 #   clock          a register whose path still misses gets its capture
 #                  clock delayed by buffers at its clock pin, within the
-#                  clock limits, its launched paths and its hold
+#                  clock limits, its launched paths and its hold; then a
+#                  register that launches a path that still misses takes
+#                  its clock from higher up its branch of the tree, within
+#                  the skew limit, its own inputs' setup and its launched
+#                  paths' hold
 #   hold           a data input short of the hold margin at the fast corner
 #                  gets a delay cell, where its setup keeps the setup margin
 # Unchanged cells stay where they are, new and resized cells are legalized
@@ -73,15 +77,36 @@ proc count_failing {corner kind limit} {
         -endpoint_path_count 1 -slack_max $limit]]
 }
 
+# Worst and total negative slack of a corner, from the paths themselves.
+# After cells had been made and taken out again, sta::worst_slack held a
+# stale -5.93 ns while the worst path found was at -0.071 ns (run E31's
+# first attempt), so the steps that make cells, and the reports, read the
+# paths. The sizing trials, which only change masters, read the timer's
+# figures as before.
+proc path_slacks {corner kind} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < $worst} { set worst $slack }
+    }
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    return [list $worst $total]
+}
+
 proc report_round {tag} {
     set file [open $::eco_report a]
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
         puts $file [format "%-8s failing %8.4f ns  %s" $tag [get_property $path slack] [get_full_name [get_property $path endpoint]]]
     }
     foreach corner $::corners {
+        lassign [path_slacks $corner max] setup_worst setup_total
         puts $file [format "%-8s %-5s setup WNS %8.4f ns  TNS %9.4f ns  failing %4d  hold WNS %8.4f ns  under %.3f %4d" \
-            $tag $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-            [count_failing $corner max 0.0] [sta::worst_slack -corner $corner -min] $::hold_margin \
+            $tag $corner $setup_worst $setup_total \
+            [count_failing $corner max 0.0] [lindex [path_slacks $corner min] 0] $::hold_margin \
             [count_failing $corner min [expr {$::hold_margin - 1e-4}]]]
     }
     close $file
@@ -215,15 +240,14 @@ set clock_before [dict create]
 foreach inst [$block getInsts] {
     dict set clock_before [$inst getName] 1
 }
-set setup_before [sta::worst_slack -corner slow -max]
-set tns_before   [sta::total_negative_slack -corner slow -max]
+lassign [path_slacks slow max] setup_before tns_before
 set clock_buffers [delay_capture_clocks -margin $setup_margin]
+lassign [path_slacks slow max] setup_after tns_after
 
 # The step judges each register on its own endpoint. Where it leaves the
 # worst or total slack below what sizing left (run E24: -0.067 to
 # -0.079 ns), its buffers are all taken out again.
-if {$clock_buffers && ([sta::worst_slack -corner slow -max] < $setup_before - 1e-4 ||
-                       [sta::total_negative_slack -corner slow -max] < $tns_before - 1e-4)} {
+if {$clock_buffers && ($setup_after < $setup_before - 1e-4 || $tns_after < $tns_before - 1e-4)} {
     foreach inst [$block getInsts] {
         if {[dict exists $clock_before [$inst getName]]} continue
         set input  [[$inst findITerm A] getNet]
@@ -239,6 +263,285 @@ if {$clock_buffers && ([sta::worst_slack -corner slow -max] < $setup_before - 1e
     }
     utl::report "ECO timing: the capture clocks' $clock_buffers buffers lost setup, taken out"
     set clock_buffers 0
+}
+
+# ---------------------------------------------------------------------------
+# Clock: early launch clocks for what still misses
+# ---------------------------------------------------------------------------
+# A register that launches a path that still misses, where the capture
+# clock has reached its bound (run E25: the lanes' phase selects, launched
+# at 2.26 ns of latency at the end of a delayed branch of the tree, against
+# an earliest sink at 1.98 ns), takes its clock from higher up its own
+# branch: one or two new buffers from an ancestor net of its leaf, which
+# skip the leaf buffers below. Each ancestor net with room under the fanout
+# limit of 8 and each chain is timed, and the one that gives the register's
+# launched paths the most setup is kept, where
+#   - the register's latency stays at or above the latest sink's less the
+#     skew limit, plus the setup margin;
+#   - its own data and reset inputs keep the setup margin;
+#   - the paths it launches keep the hold margin at the fast corner.
+# The new buffers' wires have no parasitics until the next extraction.
+# Wire only adds delay, so the skew bound holds after routing; the gain
+# may shrink, and the next round is timed on the routed extraction.
+# A register is advanced once: one whose clock already comes from such a
+# buffer is left as it is, and so is the only load of a leaf.
+#
+# Chains from the latest to the earliest
+set launch_chains {{sg13g2_buf_1 sg13g2_buf_1} {sg13g2_buf_1} {sg13g2_buf_2} {sg13g2_buf_4}}
+# Each advanced register: its name, its old leaf net, the new buffers and nets
+set launch_made {}
+# Farthest that a new buffer stands from its register, um
+set launch_reach 150.0
+# Names go on from an earlier round's
+set launch_serial 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_launch_(\d+)_buffer_} [$inst getName] -> number] && $number >= $launch_serial} {
+        set launch_serial [expr {$number + 1}]
+    }
+}
+
+# A register advanced in an earlier round, whose launched paths still miss
+# on that round's routed extraction, gets its chain's buffers one size
+# stronger at a time, each kept within the same bounds. A change of size
+# keeps the nets' parasitics, so the figures are the routed ones.
+proc resize_launch_chain {inst_name leaf earliest source setup_margin hold_margin} {
+    set chain {}
+    set net $leaf
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_launch_* [[$driver getInst] getName]]} break
+        set buffer [$driver getInst]
+        lappend chain $buffer
+        set net [[$buffer findITerm A] getNet]
+    }
+    lassign [launch_slacks $inst_name] setup_before inputs_before hold_before
+    set changed 0
+    foreach buffer $chain {
+        while {1} {
+            set master [[$buffer getMaster] getName]
+            set bigger [stronger $master]
+            if {$bigger eq ""} break
+            replace_cell [$buffer getName] $bigger
+            set latency [expr {[get_property [get_pins $inst_name/CLK] arrival_max_rise] - $source}]
+            lassign [launch_slacks $inst_name] setup inputs hold
+            if {$latency >= $earliest && $inputs >= min($inputs_before, $setup_margin) &&
+                $hold >= min($hold_before, $hold_margin) && $setup > $setup_before + 0.001} {
+                utl::report [format "ECO timing: %s launch buffer %s from %s to %s, latency %.3f ns, setup %.4f to %.4f ns" \
+                    $inst_name [$buffer getName] $master $bigger $latency $setup_before $setup]
+                set setup_before $setup
+                set changed 1
+            } else {
+                replace_cell [$buffer getName] $master
+                break
+            }
+        }
+    }
+    return $changed
+}
+
+# Buffers in series from the ancestor net to the register's clock pin,
+# placed at the register, to be legalized with the other new cells.
+# Returns the buffers and the nets made.
+proc make_launch_chain {ancestor chain clock_iterm x y prefix} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set buffers {}
+    set nets {}
+    set input $ancestor
+    set index 0
+    foreach cell $chain {
+        set buffer [odb::dbInst_create $block [$db findMaster $cell] ${prefix}_buffer_$index]
+        set net [odb::dbNet_create $block ${prefix}_net_$index]
+        $net setSigType CLOCK
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        lappend buffers $buffer
+        lappend nets $net
+        set input $net
+        incr index
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $input
+    return [list $buffers $nets]
+}
+
+proc undo_launch_chain {made clock_iterm leaf} {
+    lassign $made buffers nets
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    foreach buffer $buffers {
+        odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc launch_slacks {inst_name} {
+    set setup 1e9
+    set inputs 1e9
+    foreach pin [get_pins -of_objects [get_cells $inst_name]] {
+        set port [get_property $pin lib_pin_name]
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $setup} { set setup $slack }
+        } elseif {$port ni {CLK SCD SCE}} {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "" && $slack ne "INF" && $slack < $inputs} { set inputs $slack }
+        }
+    }
+    set hold 1e9
+    foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && $slack < $hold} { set hold $slack }
+    }
+    return [list $setup $inputs $hold]
+}
+
+proc advance_launch_clocks {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set latencies [clock_latencies]
+    set values    [lsort -real [dict values $latencies]]
+    set earliest  [expr {[lindex $values end] - $::skew_max_skew + $setup_margin}]
+    set source    [get_property [sta::find_pin clk] arrival_max_rise]
+
+    # Every start of a failing path counts, not only the worst one of
+    # each endpoint: one select of a lane's sum has four phase registers
+    # (run L4: the worst one advanced, the endpoint then failed by the next).
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 16 \
+                      -unique_paths_to_endpoint -slack_max [expr {$setup_margin - 1e-4}]] {
+        # The timer names a register's output as the start of its path
+        set start [get_full_name [get_property $path startpoint]]
+        set cut [string last / $start]
+        if {$cut < 0} continue
+        lappend starts [string range $start 0 [expr {$cut - 1}]]
+    }
+    set starts [lsort -unique $starts]
+
+    set advanced 0
+    foreach inst_name $starts {
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$inst findITerm Q] eq "NULL"} continue
+        set clock_pin [get_full_name [get_pins $inst_name/CLK]]
+        if {![dict exists $latencies $clock_pin]} continue
+        set leaf [$clock_iterm getNet]
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {[string match clock_launch_* [[$driver getInst] getName]]} {
+            # Only a chain that an earlier round made and routed
+            if {[lsearch -exact -index 0 $::launch_made $inst_name] < 0} {
+                incr advanced [resize_launch_chain $inst_name $leaf $earliest $source $setup_margin $hold_margin]
+            }
+            continue
+        }
+        set leaf_loads 0
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} { incr leaf_loads }
+        }
+        if {$leaf_loads < 2} continue
+        set latency_before [dict get $latencies $clock_pin]
+        if {$latency_before < $earliest + 0.01} continue
+        lassign [launch_slacks $inst_name] setup_before inputs_before hold_before
+
+        # Ancestor nets through buffers only: a clock gate is never skipped
+        set ancestors {}
+        set net $leaf
+        for {set level 0} {$level < 6} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set buffer [$driver getInst]
+            if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
+            set input [[$buffer findITerm A] getNet]
+            if {$input eq "NULL"} break
+            lappend ancestors $input
+            set net $input
+        }
+
+        lassign [$inst getLocation] fx fy
+        set best {}
+        set best_setup $setup_before
+        foreach ancestor $ancestors {
+            set loads 0
+            foreach iterm [$ancestor getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads >= 8} continue
+            # Only a strong buffer takes the new load: on a clock gate's
+            # output the new wire slowed the gate's whole branch by 0.16 ns
+            # (run L4). The new buffers stand at the net's pin nearest to
+            # the register, so that the long wire is their own.
+            set ancestor_driver [[$ancestor getFirstOutput] getInst]
+            if {[[$ancestor_driver getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+            set nearest {}
+            foreach iterm [$ancestor getITerms] {
+                lassign [[$iterm getInst] getLocation] ix iy
+                set distance [expr {abs($ix - $fx) + abs($iy - $fy)}]
+                if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+                    set nearest [list $distance $ix $iy]
+                }
+            }
+            lassign $nearest distance x y
+            if {$distance > $::launch_reach * [$block getDbUnitsPerMicron]} continue
+            set in_bounds 0
+            foreach chain $::launch_chains {
+                set made [make_launch_chain $ancestor $chain $clock_iterm $x $y clock_launch_trial]
+                set latency [expr {[get_property [get_pins $inst_name/CLK] arrival_max_rise] - $source}]
+                lassign [launch_slacks $inst_name] setup inputs hold
+                undo_launch_chain $made $clock_iterm $leaf
+                if {$latency < $earliest} continue
+                set in_bounds 1
+                if {$inputs >= min($inputs_before, $setup_margin) && $hold >= min($hold_before, $hold_margin) &&
+                    $setup > $best_setup + 0.001} {
+                    set best [list $ancestor $chain $latency $setup $hold $x $y]
+                    set best_setup $setup
+                }
+            }
+            # Higher nets are earlier still
+            if {!$in_bounds} break
+        }
+        if {![llength $best]} {
+            utl::report [format "ECO timing: %s launches at %.3f ns and finds no earlier clock within the bounds" \
+                $inst_name $latency_before]
+            continue
+        }
+        lassign $best ancestor chain latency setup hold x y
+        set made [make_launch_chain $ancestor $chain $clock_iterm $x $y clock_launch_$::launch_serial]
+        incr ::launch_serial
+        lappend ::launch_made [list $inst_name $leaf {*}$made]
+        incr advanced
+        utl::report [format "ECO timing: %s launches from %s through %s, latency %.3f to %.3f ns, setup %.4f to %.4f ns, hold %.4f ns" \
+            $inst_name [$ancestor getName] [join $chain " and "] $latency_before $latency $setup_before $setup $hold]
+    }
+    utl::report [format "ECO timing: %d of %d launching registers advanced, earliest latency allowed %.3f ns" \
+        $advanced [llength $starts] $earliest]
+    return $advanced
+}
+
+lassign [path_slacks slow max] setup_before tns_before
+set launch_registers 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set count [advance_launch_clocks $setup_margin $hold_margin]
+    incr launch_registers $count
+    if {!$count} break
+}
+lassign [path_slacks slow max] setup_after tns_after
+utl::report [format "ECO timing: launch clocks, worst setup %.4f to %.4f ns, total %.4f to %.4f ns" \
+    $setup_before $setup_after $tns_before $tns_after]
+if {$launch_registers && ($setup_after < $setup_before - 1e-4 || $tns_after < $tns_before - 1e-4)} {
+    foreach entry $launch_made {
+        lassign $entry inst_name leaf buffers nets
+        set clock_iterm [[sta::sta_to_db_inst [get_cells $inst_name]] findITerm CLK]
+        undo_launch_chain [list $buffers $nets] $clock_iterm $leaf
+    }
+    utl::report "ECO timing: the launch clocks of $launch_registers registers lost setup, taken out"
+    set launch_registers 0
+    set launch_made {}
 }
 report_round clocks
 
@@ -387,6 +690,11 @@ foreach inst $touched_insts {
         }
     }
 }
+# A register whose clock now comes from a launch buffer left its old leaf net
+foreach entry $launch_made {
+    set net [lindex $entry 1]
+    dict set touched_nets [$net getName] $net
+}
 foreach net [dict values $touched_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -422,6 +730,10 @@ foreach inst $added {
     puts $file "  [$inst getName] [[$inst getMaster] getName]"
 }
 puts $file "clock buffers $clock_buffers"
+puts $file "launched [llength $launch_made]"
+foreach entry $launch_made {
+    puts $file "  [lindex $entry 0] [[lindex $entry 1] getName]"
+}
 puts $file "hold inputs [llength $delayed]"
 puts $file "nets [dict size $touched_nets]"
 close $file
