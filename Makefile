@@ -331,8 +331,10 @@ $(REL12_STAMPS)/timing.sha: $(REL12_DIR)/5_2_function.odb FORCE
 # extraction: the second sees what the first round's routing made of it.
 $(REL12_DIR)/5_3_eco.odb: $(REL12_STAMPS)/timing.sha
 	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_2_function.odb ECO_OUT=$(REL12_DIR)/5_3_round1.odb \
+	    ECO_ADDED="$(REL12_DIR)/reports/rel12_function_changes.txt" \
 	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing_round1.log
 	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_3_round1.odb ECO_OUT=$@ \
+	    ECO_ADDED="$(REL12_DIR)/reports/rel12_function_changes.txt $(REL12_DIR)/reports/5_3_round1_changes.txt" \
 	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing.log
 	@cat $(REL12_DIR)/reports/5_3_round1.txt $(REL12_DIR)/reports/5_3_eco.txt
 

@@ -628,11 +628,17 @@ foreach inst $touched_insts {
 }
 utl::report "ECO timing: $joined new cells joined a channel's group"
 
+# Release 1.1's cells that the round leaves as they are stay locked. The
+# cells that release 1.2's stages added (ECO_ADDED) stay free, so that a
+# resized cell can find room beside them (E33: 19 sized cells found none
+# within 10 um among locked neighbours, among them release 1.1's buffer
+# fanout10127, which drives eight new loads at the dot products).
 proc legalize_touched {touched_insts} {
     set block [ord::get_db_block]
     set locked {}
     foreach inst [$block getInsts] {
-        if {$inst ni $touched_insts && [$inst getPlacementStatus] eq "PLACED"} {
+        if {$inst ni $touched_insts && [$inst getPlacementStatus] eq "PLACED" &&
+            ![dict exists $::own_cells [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -645,7 +651,28 @@ proc legalize_touched {touched_insts} {
 
 # A resized cell that found no room within a few sites keeps its old size
 # and place, since the wires of a long move cost more than the size gains.
-set move_limit 10.0
+# Cells that release 1.2's own stages added, listed in the "added" sections
+# of the change reports named by ECO_ADDED, are no part of release 1.1's
+# layout, and may move further: in E32 the dot products' new cells, sized
+# from -0.326 to +0.010 ns, found no room within 10 um in their crowded
+# rows, and kept their old sizes at -0.338 ns.
+set move_limit     10.0
+set own_move_limit 40.0
+set own_cells [dict create]
+if {[info exists ::env(ECO_ADDED)]} {
+    foreach report $::env(ECO_ADDED) {
+        set channel [open $report]
+        set section ""
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^(\w+(?: \w+)?) \d+$} $line -> section]} continue
+            if {$section eq "added" && [regexp {^  (\S+)} $line -> name]} {
+                dict set own_cells $name 1
+            }
+        }
+        close $channel
+    }
+    utl::report "ECO timing: [dict size $own_cells] cells added by release 1.2's stages read from [llength $::env(ECO_ADDED)] reports"
+}
 legalize_touched $touched_insts
 set undone {}
 foreach inst $touched_insts {
@@ -653,7 +680,8 @@ foreach inst $touched_insts {
     if {![dict exists $start_places $name]} continue
     lassign [dict get $start_places $name] x0 y0
     lassign [$inst getLocation] x1 y1
-    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $move_limit} {
+    set limit [expr {[dict exists $own_cells $name] ? $own_move_limit : $move_limit}]
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $limit} {
         # The orientation goes first: setOrient keeps the origin, so after
         # setLocation it would shift the cell by a row (run E24 stalled in
         # detailed routing on such an overlap).
@@ -677,12 +705,23 @@ foreach inst $touched_insts {
         lappend moves [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
     }
 }
-utl::report "ECO timing: [llength $undone] resized cells kept their old size after a move over $move_limit um"
+utl::report "ECO timing: [llength $undone] resized cells kept their old size after a move over $move_limit um ($own_move_limit um for release 1.2's own cells)"
 utl::report "ECO timing: [llength $touched_insts] new or resized cells legalized, largest move of a resized cell [format %.2f [expr {[llength $moves] ? [tcl::mathfunc::max {*}$moves] : 0}]] um"
 report_round legal
 
+# Release 1.2's own cells that legalization shifted to make room
+set shifted {}
+dict for {name value} $own_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $inst in $touched_insts || ![dict exists $start_places $name]} continue
+    if {[$inst getLocation] ne [dict get $start_places $name] || [$inst getOrient] ne [dict get $start_orients $name]} {
+        lappend shifted $inst
+    }
+}
+utl::report "ECO timing: [llength $shifted] cells of release 1.2's own shifted by legalization, their nets routed again"
+
 set touched_nets [dict create]
-foreach inst $touched_insts {
+foreach inst [concat $touched_insts $shifted] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
