@@ -188,8 +188,10 @@ proc nearest_signal_net {net point added clock} {
 # ---------------------------------------------------------------------------
 file delete -force $report_dir/${tag}_function_timing.txt
 set start_masters [dict create]
+set start_places  [dict create]
 foreach inst [$block getInsts] {
     dict set start_masters [$inst getName] [[$inst getMaster] getName]
+    dict set start_places  [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
 }
 remove_fillers
 global_route -start_incremental
@@ -945,6 +947,21 @@ foreach iterm $changed_pins {
 puts $file "scan [llength $stitched]"
 foreach line $stitched {
     puts $file "  $line"
+}
+# Start cells that the stage moved: resized start cells that overlapped a
+# neighbour and were legalized with the new cells (E32: one, a dot
+# product sample register). Fillers are not start cells of the layout.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name] || [string match *fill* [[$inst getMaster] getName]]} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+        lappend moved $name
+    }
+}
+puts $file "moved [llength $moved]"
+foreach name $moved {
+    puts $file "  $name [dict get $start_masters $name] [[[$block findInst $name] getMaster] getName]"
 }
 puts $file "nets [dict size $touched]"
 close $file

@@ -7,9 +7,9 @@
 # Reads the change reports of the ECO stages (reports/rel12_function_changes.txt
 # of eco_function.tcl, then each round's reports/<round>_changes.txt of
 # eco_timing.tcl, in order) and writes the [frozen] table of release 1.2:
-# release 1.1's cells that the function stage removed, those that a timing
-# round resized and legalization moved, the new registers that join the
-# clock tree, and the registers that a timing round clocks from higher up
+# release 1.1's cells that the function stage removed, or resized and
+# legalized, those that a timing round resized and legalization moved,
+# the new registers that join the clock tree, and the registers that a timing round clocks from higher up
 # the tree, with the buffers that it adds there. Other cells that the
 # stages themselves added are no start cells and are not listed. The names
 # are the layout's, without its escapes.
@@ -51,14 +51,15 @@ def main():
     args = parser.parse_args()
 
     function = sections(args.function)
-    for key in ('added', 'removed', 'scan'):
+    for key in ('added', 'removed', 'scan', 'moved'):
         if key not in function:
             raise SystemExit(f'frozen_except: {args.function} has no {key} section')
     added = {plain(line.split()[0]) for line in function['added']['lines']}
     removed = [plain(line.split()[0]) for line in function['removed']['lines']]
     registers = [plain(line.split()[0]) for line in function['scan']['lines']]
 
-    moved = []
+    # Start cells that the function stage resized and legalized
+    moved = [plain(line.split()[0]) for line in function['moved']['lines']]
     launched = []
     for path in args.timing:
         timing = sections(path)
@@ -106,8 +107,9 @@ def main():
         file.write(']\n'
                    'reason = "the second patch\'s cones replace release 1.1\'s gates of the expected sample\'s '
                    'add, the squares and the dot products\' multiplies, which then feed nothing and are removed; '
-                   'the timing ECO resizes cells of failing paths, which legalization moves within 10 um, and moves '
-                   'buffers of failing paths toward their pins; '
+                   'the function stage\'s resizer sizes start cells that drive the new cones, and one that then '
+                   'overlaps a neighbour is legalized; '
+                   'the timing ECO resizes cells of failing paths, which legalization moves within 10 um; '
                    'the energy step\'s tap registers, the new Booth digit registers of the dot samples and a '
                    'leaf buffer for them join the clock tree; and registers that launch failing paths take '
                    'their clock from higher up their branch of the tree through new buffers"\n')
