@@ -144,6 +144,22 @@ area reported by ``report_design_area``, SRAMs included.
    E29   358d0f2   Sum registers rebuilt whole          Function ECO  stopped     .          .           .           0      .
    F9    160c15f   Resized start cells legalized        Function ECO  -0.932      -29.24     .           .           0      .
    R28   160c15f   Release 1.1 function stage again     Function ECO  .           .          .           .           .      .
+   E30   c82afeb   Function stage, sums rebuilt         Function ECO  -0.789      .          .           .           0      .
+   L1    dc46e4d*  Launch clocks, starts as clock pins  Timing ECO    no change   .          .           .           .      .
+   L2    dc46e4d*  One buffer at the register           Timing ECO    stopped     .          .           .           .      .
+   L3    dc46e4d*  As L2                                Timing ECO    stopped     .          .           .           .      .
+   L4    dc46e4d*  One or two buffers, worst starts     Timing ECO    -0.072      -0.360     +0.041      .           0      .
+   E31   dc46e4d*  Launch step in both rounds on E30    Timing ECO    stopped     .          .           .           .      .
+   E32   2b53668   Resizer chains taken out             Timing ECO    stopped     .          .           .           .      .
+   R29   2b53668   Release 1.1 function stage again     Function ECO  .           .          .           .           .      .
+   E33   3b16cbb*  Own cells may move 40 um             Timing ECO    stopped     .          .           .           .      .
+   E34   3b16cbb   Own cells free in legalization       Timing ECO    +0.027      0          +0.041      .           0      .
+   T6    3b16cbb   Probe of E34's final database        Timing probe  +0.027      0          +0.041      .           .      .
+   S30   3b16cbb   E34, whole sign-off run, --record    Sign-off      +0.027      0          +0.041      .           0      1,614,664
+   R30   5b0e8f9   Release 1.1 function stage again     Function ECO  .           .          .           .           .      .
+   F10   5b0e8f9   Release 1.2 function stage again     Function ECO  .           .          .           .           .      .
+   R31   dc46e4d   Clean clone, releases 1.0 and 1.1    Views         .           .          .           .           .      .
+   S31   5b0e8f9   E34, whole sign-off run              Sign-off      +0.027      0          +0.041      .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -263,6 +279,25 @@ extraction. R28 is release 1.1's function stage with the
 stage script of commit 160c15f at eight threads, which wrote
 ``5_3_eco.odb`` equal to the byte to release 1.1's released database.
 
+E30 to T6 are release 1.2's runs of record R25, in the project's build
+folder but for L1 to L4, which ran by hand at four threads on a copy of
+E25's final database with the probe's figures on their own extraction.
+E30 is ``make rel12-final`` at eight threads, stopped in its timing stage
+after the function stage (its figure is the stage's own, before
+extraction). E31 to E34 ran by hand at eight threads from a copy of the
+flow taken at each run's start. E32's function stage is the one that
+E34's rounds ran on. R29 is release 1.1's function stage with the script
+of commit 2b53668 at eight threads, which wrote ``5_3_eco.odb`` equal to
+the byte to release 1.1's released database. T6 is
+``scripts/timing_probe.tcl`` on E34's final database. S30 and S31 are
+whole sign-off runs on E34's final database, S31 with the frozen
+exceptions that list the function stage's moved start cell. R30 and F10
+ran the function stages of releases 1.1 and 1.2 with commit 5b0e8f9's
+script at eight threads: R30 wrote release 1.1's database to the byte,
+F10 a database that differs from E32's. R31 is a clean clone of commit
+dc46e4d that rebuilt releases 1.0 and 1.1 equal to their release build
+to the byte (record R25, section 7).
+
 2. Records
 ==========
 
@@ -290,3 +325,4 @@ stage script of commit 160c15f at eight threads, which wrote
 - R22, Release 1.1 timed on the kit's Liberty (S27, T1)
 - R23, Release 1.2 ECO attempts (F3 to F7, E17 to E23)
 - R24, Release 1.2: dot products and the timing stage's routing (B2 to E29)
+- R25, Release 1.2: launch clocks and resizer chains (E30 to S31)

@@ -33,3 +33,20 @@ acic_eco,setup_slack_ns,0.033002
 acic_eco,synth_cells,38989
 acic_eco,timed_endpoints,33184
 acic_eco,wire_length_um,3.40654e+06
+acic_rel12,bench_burst_cycles,2094
+acic_rel12,bench_timeslot_cycles,22339
+acic_rel12,bench_traffic_end_ns,440201
+acic_rel12,bench_traffic_start_ns,19885
+acic_rel12,cell_area_um2,956604
+acic_rel12,core_area_um2,2.61025e+06
+acic_rel12,die_area_um2,2.68609e+06
+acic_rel12,die_aspect,1.50013
+acic_rel12,excepted_endpoints,0
+acic_rel12,exceptions,5
+acic_rel12,hold_slack_ns,0.040506
+acic_rel12,period_ns,7.3
+acic_rel12,power_mw,42.3868
+acic_rel12,setup_slack_ns,0.02693
+acic_rel12,synth_cells,38703
+acic_rel12,timed_endpoints,33296
+acic_rel12,wire_length_um,3.41469e+06

@@ -88,43 +88,47 @@ From release 1.2 on, the block signs off on the kit's current
 standard-cell Liberty (`sg13g2_stdcell` revision 0.1.4) at every corner,
 with the kit's SRAM views, as `signoff/acic_rel12.limits.toml` sets.
 Releases 1.0 and 1.1 were signed off on the flow platform's copy of the
-cell Liberty, revision 0.1.3. Release 1.2 is not signed off yet.
+cell Liberty, revision 0.1.3. Release 1.2 is not released yet: its build
+from a clean checkout and its `--release` run are still to be made.
 
 - **Measured:** on release 1.1's final database, the sign-off command
   (S27) reads -0.245 ns of setup at the slow corner, with 17 failing
-  endpoints (TNS -1.351 ns) and fast hold at +0.002 ns.
-  `scripts/timing_probe.tcl` reads the same figures to the picosecond
-  (T1). Run record R22 groups the 17 by cause: 8 of logic depth in the
-  branch unit, 6 of drive or wire, 3 of clock.
+  endpoints (TNS -1.351 ns) and fast hold at +0.002 ns (run record R22:
+  8 of logic depth, 6 of drive or wire, 3 of clock).
 - **Change:** `eco/branch_depth.patch` registers the energy step's tap
   one cycle ahead, sums the squares as rows, and registers each dot's
-  sample as radix-4 Booth digits, so that the dot products' multiplies
-  start from their partial products. The bench passes bit-exact on it,
-  with release 1.1's cycle counts (B2), and `make arith` compares the
-  patch's arithmetic with the multiply operator for every input.
+  sample as radix-4 Booth digits. The bench passes bit-exact on it with
+  release 1.1's cycle counts, and `make arith` compares the patch's
+  arithmetic with the multiply operator for every input.
 - **ECO:** `flow/eco_function.tcl` copies the patch's cones into release
-  1.1's database (F8: 4,037 cells added, 4,416 removed, 4,676 nets
-  routed again), and `flow/eco_timing.tcl` sizes cells, delays capture
-  clocks and mends hold on the routed database in two rounds, timed as
-  sign-off times it (E25). On E25's final database
-  `scripts/timing_probe.tcl` (T5) reads -0.068 ns of setup at the slow
-  corner, 3 endpoints failing (TNS -0.127 ns), all lane branch sums, and
-  fast hold at +0.041 ns; the other corners and shift mode pass (run
-  record R24). It is not signed off and stands for no release.
-- **Sign-off run S28** on E25 passed 25 checks, DRC and LVS among them,
-  and failed slack (the three lane endpoints), equivalence (`sum_i[14]`,
-  where the plan had reused released gates on equal random values; the
-  sum registers are now rebuilt whole), the frozen check (a new clock
-  leaf buffer, now listed), a goal, and the views and record that follow
-  a passing run.
-- **Left:** the three lane endpoints, whose branch phase select crosses
-  about 650 um of wire before the register file's multiplexer; the
-  timing stage and sign-off on the rebuilt sum registers (the function
-  stage F9 routed); the views in `views/release_1_2/`; and the build
-  from a clean checkout.
+  1.1's database and takes out chains of buffers that the resizer
+  strings in series; `flow/eco_timing.tcl` sizes cells, delays capture
+  clocks, gives registers that launch failing paths an earlier clock from
+  higher up their branch of the tree, and mends hold, in two rounds timed
+  as sign-off times it. Run record R25 gives the causes and the runs.
+- **Build E34** (by hand at eight threads from copies of the committed
+  scripts, on the function stage of E32): setup +0.027 / +1.711 /
+  +2.385 ns and hold +0.158 / +0.087 / +0.041 ns at slow / typical /
+  fast in `func`, setup +16.525 / +17.711 / +18.385 ns in `shift`
+  (probe T6). Clock insertion 2.555 / 1.629 / 1.123 ns and skew 0.572 /
+  0.345 / 0.235 ns (own check). 4,080 cells added, 4,416 removed, 128
+  resized, 84 moved and 9,951 nets rerouted (S30). Every own check of
+  `make check-layout-rel12` passed. `runs/acic_layout_1_2.png` is E34's
+  routed layout, drawn by `scripts/layout_picture.py`.
+- **Sign-off S30** on E34 passed 30 checks, among them slack, clocks,
+  equivalence, RTL, DRC, LVS, IR and the rebuilt views, and failed the
+  frozen check on one start cell that the function stage had resized and
+  moved without listing it; the stage now lists such cells. S31 is the
+  whole run again with that cell listed (see the run table).
+- **Left:** `make signoff` from a clean checkout with release 1.2 in it,
+  the `--release` run, release note 1.2 and the integration figures.
+  Release 1.2's function stage does not repeat to the byte at eight
+  threads (three runs, three databases; R25, section 5), so `make` alone
+  would build a release 1.2 that differs from E34.
 
-R27, a clean clone built at commits 6f1f517 and b589cad, rebuilt releases
-1.0 and 1.1 equal to R26 to the byte (run record R23, section 6).
+R27, a clean clone built at commits 6f1f517 and b589cad, and R31, a clean
+clone of commit dc46e4d, rebuilt releases 1.0 and 1.1 equal to R26 to the
+byte (run records R23, section 6, and R25, section 7).
 
 `make signoff` now builds all three releases. It compares releases 1.0
 and 1.1 to the byte with the files of their release build R26
