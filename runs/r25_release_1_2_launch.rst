@@ -310,8 +310,15 @@ E34's database.
 ===================
 
 S31 is the whole sign-off run of ``signoff/acic_rel12.toml`` at 14 jobs
-on E34's final database with those exceptions. Its verdict and the
-project's own checks are given in the run table and the README.
+on E34's final database with those exceptions, with no override::
+
+   SIGNOFF PASS acic_rel12: 32 passed; not applicable: levels, faults
+
+Its figures equal S30's (setup +0.02693 ns, hold +0.0405 ns), and the
+record check found all 19 within 2% of ``runs/signoff.csv``. The frozen
+check passed all 7 items. S31 ran on a build made by hand (section 4),
+not on a ``make signoff`` from a clean checkout, and the ``--release``
+run was not made.
 
 The own checks of ``make check-layout-rel12`` on E34 all passed: clock
 insertion and skew at each corner, the hold-buffer share (775 cells,
@@ -319,6 +326,10 @@ insertion and skew at each corner, the hold-buffer share (775 cells,
 path exceptions in both modes, the scan shift of all eight chains (7,670
 flops), the reset check, the views, the abstract's antenna figures, the
 floorplan and fences, and the DRC of the merged burst SRAM stack.
+``scripts/current_density.py`` on S31's IR results passed (634,176
+segments within the technology LEF's limits); it was run directly, since
+``make check-current-density-rel12`` would have rebuilt the stages whose
+stamps had changed.
 
 .. table:: Clock insertion and skew of E34, own check, ns
 

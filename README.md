@@ -118,8 +118,10 @@ from a clean checkout and its `--release` run are still to be made.
 - **Sign-off S30** on E34 passed 30 checks, among them slack, clocks,
   equivalence, RTL, DRC, LVS, IR and the rebuilt views, and failed the
   frozen check on one start cell that the function stage had resized and
-  moved without listing it; the stage now lists such cells. S31 is the
-  whole run again with that cell listed (see the run table).
+  moved without listing it; the stage now lists such cells. **S31**, the
+  whole run again with that cell listed and no override, ended in
+  SIGNOFF PASS (32 passed; levels and faults not applicable), on E34 in
+  the build folder, not yet on a clean-checkout build.
 - **Left:** `make signoff` from a clean checkout with release 1.2 in it,
   the `--release` run, release note 1.2 and the integration figures.
   Release 1.2's function stage does not repeat to the byte at eight
