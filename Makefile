@@ -318,7 +318,7 @@ $(REL12_STAMPS)/function.sha: $(REL12_DIR)/eco_plan.json $(ECO_DIR)/6_final.odb 
 $(REL12_DIR)/5_2_function.odb: $(REL12_STAMPS)/function.sha
 	@mkdir -p $(REL12_DIR)/logs
 	BUILD_DIR=$(REL12_DIR) BASE_DB=$(ECO_DIR)/6_final.odb ECO_PLAN=$(REL12_DIR)/eco_plan.json \
-	    BASE_CHAINS=$(ECO_DIR)/scan_chains.txt ECO_TAG=rel12 ECO_OUT=$@ ECO_GLOBAL_PLACE=1 ECO_CHAIN_LIMIT=4 \
+	    BASE_CHAINS=$(ECO_DIR)/scan_chains.txt ECO_TAG=rel12 ECO_OUT=$@ ECO_GLOBAL_PLACE=1 ECO_CHAIN_LIMIT=4 ECO_NAME_ORDER=1 \
 	    $(OPENROAD) flow/eco_function.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_function.log
 	@cat $(REL12_DIR)/reports/rel12_function_timing.txt
 
@@ -512,8 +512,11 @@ check-layout: $(FINAL_DB)
 # byte with the files of their release build R26 (views/release_1_0.sha256,
 # views/release_1_1/release.sha256), whose sign-off runs S24 and S25 timed
 # the cells on the flow platform's copy of the Liberty. Release 1.2 is
-# signed off in full on the kit's Liberty, with its own checks beside the
-# sign-off command. Only equal files, SIGNOFF PASS and every own check
+# signed off in full on the kit's Liberty with the release bars, so that
+# nothing may be open, and with its own checks beside the sign-off
+# command. The frozen exceptions are written anew from the
+# build's change reports and must equal the committed ones that the
+# sign-off reads. Only equal files, SIGNOFF PASS and every own check
 # passing end without an error.
 REL12_SIGNOFF_LOG := $(REL12_DIR)/logs/signoff.log
 REL12_OWN_LOG     := $(REL12_DIR)/logs/own_checks.log
@@ -523,7 +526,14 @@ signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views $(REL12_DIR)/6_final
 	@status=0; \
 	scripts/release_hashes.sh check $(BUILD_DIR) views/release_1_0.sha256 || { echo "make signoff: release 1.0 differs from its release build"; status=1; }; \
 	scripts/release_hashes.sh check $(ECO_DIR) views/release_1_1/release.sha256 || { echo "make signoff: release 1.1 differs from its release build"; status=1; }; \
-	$(SIGNOFF) run signoff/acic_rel12.toml -j $(SIGNOFF_REL12_JOBS) > $(REL12_SIGNOFF_LOG) 2>&1 & rel12=$$!; \
+	$(call write_frozen,$(REL12_DIR)/frozen.toml) || { echo "make signoff: release 1.2's frozen exceptions could not be written"; status=1; }; \
+	if cmp -s $(REL12_DIR)/frozen.toml signoff/acic_rel12_frozen.toml; then \
+	    echo "make signoff: this build's frozen exceptions equal signoff/acic_rel12_frozen.toml"; \
+	else \
+	    echo "make signoff: this build's frozen exceptions ($(REL12_DIR)/frozen.toml) differ from signoff/acic_rel12_frozen.toml:"; \
+	    diff signoff/acic_rel12_frozen.toml $(REL12_DIR)/frozen.toml | head -n 40; status=1; \
+	fi; \
+	$(SIGNOFF) run signoff/acic_rel12.toml --release -j $(SIGNOFF_REL12_JOBS) > $(REL12_SIGNOFF_LOG) 2>&1 & rel12=$$!; \
 	$(MAKE) check-layout-rel12 STACK_DRC_THREADS=2 > $(REL12_OWN_LOG) 2>&1 & own=$$!; \
 	wait $$rel12; \
 	cat $(REL12_SIGNOFF_LOG); \
@@ -559,8 +569,13 @@ signoff-1.0-1.1: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	exit $$status
 
 # The frozen-layout exceptions of release 1.2 from its ECO's change
-# reports, written into its sign-off configuration's include
+# reports, written into its sign-off configuration's include. make signoff
+# writes them into the build folder and fails unless they equal the
+# committed ones, so that the sign-off reads the exceptions of the build
+# that it judges.
+REL12_CHANGES = --function $(REL12_DIR)/reports/rel12_function_changes.txt \
+                --timing $(REL12_DIR)/reports/5_3_round1_changes.txt --timing $(REL12_DIR)/reports/5_3_eco_changes.txt
+write_frozen  = python3 scripts/frozen_except.py $(REL12_CHANGES) --out $(1)
+
 rel12-frozen: $(REL12_DIR)/6_final.odb
-	python3 scripts/frozen_except.py --function $(REL12_DIR)/reports/rel12_function_changes.txt \
-	    --timing $(REL12_DIR)/reports/5_3_round1_changes.txt --timing $(REL12_DIR)/reports/5_3_eco_changes.txt \
-	    --out signoff/acic_rel12_frozen.toml
+	$(call write_frozen,signoff/acic_rel12_frozen.toml)

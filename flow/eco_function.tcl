@@ -31,6 +31,20 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set db    [ord::get_db]
 
+# The handles of the database and the timer spell the objects' memory
+# addresses, which change from run to run, so a list sorted by handle
+# comes in another order each time. With ECO_NAME_ORDER=1 (release 1.2's
+# stage) such lists are taken in name order, and the stage repeats to the
+# byte. Release 1.1's stage keeps the handle order of its release build,
+# which gave the same database in builds R26 and R29 to R31.
+set name_order [expr {[info exists ::env(ECO_NAME_ORDER)] && $::env(ECO_NAME_ORDER)}]
+proc unique_objects {objects namer} {
+    if {!$::name_order} { return [lsort -unique $objects] }
+    set by_name [dict create]
+    foreach object $objects { dict set by_name [{*}$namer $object] $object }
+    return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+}
+
 set file [open $::env(ECO_PLAN)]
 set plan [json::json2dict [read $file]]
 close $file
@@ -511,9 +525,9 @@ proc clock_leaf {root point} {
     return $net
 }
 
-set shared_nets [lsort -unique [concat \
+set shared_nets [unique_objects [concat \
     [lmap {name entry} [dict get $plan nets] {if {[dict get $entry kind] ne "new"} {dict get $nets $name} else continue}] \
-    [list $scan_enable]]]
+    [list $scan_enable]] {apply {{net} {$net getName}}}]
 set joined_nets {}
 foreach net $shared_nets {
     set loads [new_loads $net]
@@ -667,7 +681,7 @@ proc change_endpoints {} {
             }
         }
     }
-    return [lsort -unique $pins]
+    return [unique_objects $pins get_full_name]
 }
 
 proc endpoint_slack {pin corner kind} {
