@@ -327,16 +327,21 @@ rel12-timing: $(REL12_DIR)/5_3_eco.odb
 $(REL12_STAMPS)/timing.sha: $(REL12_DIR)/5_2_function.odb FORCE
 	$(call stamp,$(REL12_TIMING_INPUTS))
 
-# Two rounds, each in a session of its own and timed on its own input's
-# extraction: the second sees what the first round's routing made of it.
+# Three rounds, each in a session of its own and timed on its own input's
+# extraction: each sees what the round before made of it once routed. E34
+# ended its second round within the setup margin (27 ps of 60 ps at the
+# slow corner), and the third round works on what is left.
 $(REL12_DIR)/5_3_eco.odb: $(REL12_STAMPS)/timing.sha
 	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_2_function.odb ECO_OUT=$(REL12_DIR)/5_3_round1.odb \
 	    ECO_ADDED="$(REL12_DIR)/reports/rel12_function_changes.txt" \
 	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing_round1.log
-	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_3_round1.odb ECO_OUT=$@ \
+	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_3_round1.odb ECO_OUT=$(REL12_DIR)/5_3_round2.odb \
 	    ECO_ADDED="$(REL12_DIR)/reports/rel12_function_changes.txt $(REL12_DIR)/reports/5_3_round1_changes.txt" \
+	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing_round2.log
+	BUILD_DIR=$(REL12_DIR) ECO_IN=$(REL12_DIR)/5_3_round2.odb ECO_OUT=$@ \
+	    ECO_ADDED="$(REL12_DIR)/reports/rel12_function_changes.txt $(REL12_DIR)/reports/5_3_round1_changes.txt $(REL12_DIR)/reports/5_3_round2_changes.txt" \
 	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(REL12_DIR)/logs/eco_timing.log
-	@cat $(REL12_DIR)/reports/5_3_round1.txt $(REL12_DIR)/reports/5_3_eco.txt
+	@cat $(REL12_DIR)/reports/5_3_round1.txt $(REL12_DIR)/reports/5_3_round2.txt $(REL12_DIR)/reports/5_3_eco.txt
 
 rel12-final: $(REL12_DIR)/6_final.odb
 
@@ -574,7 +579,8 @@ signoff-1.0-1.1: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 # committed ones, so that the sign-off reads the exceptions of the build
 # that it judges.
 REL12_CHANGES = --function $(REL12_DIR)/reports/rel12_function_changes.txt \
-                --timing $(REL12_DIR)/reports/5_3_round1_changes.txt --timing $(REL12_DIR)/reports/5_3_eco_changes.txt
+                --timing $(REL12_DIR)/reports/5_3_round1_changes.txt --timing $(REL12_DIR)/reports/5_3_round2_changes.txt \
+                --timing $(REL12_DIR)/reports/5_3_eco_changes.txt
 write_frozen  = python3 scripts/frozen_except.py $(REL12_CHANGES) --out $(1)
 
 rel12-frozen: $(REL12_DIR)/6_final.odb

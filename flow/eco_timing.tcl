@@ -4,8 +4,8 @@
 #   ECO_IN=build/acic_rel12/5_2_function.odb BUILD_DIR=build/acic_rel12
 #   openroad -exit flow/eco_timing.tcl
 # Writes ECO_OUT (default BUILD_DIR/5_3_eco.odb, for finish.tcl) and the
-# report reports/<name of ECO_OUT>.txt. A second round runs on the first
-# round's database, timed on its own extraction. The final database is timed again by
+# report reports/<name of ECO_OUT>.txt. Each later round runs on the round
+# before's database, timed on its own extraction (make runs three). The final database is timed again by
 # scripts/timing_probe.tcl, one corner and one mode a session.
 #
 # The timer reads the kit's standard-cell Liberty, the Liberty that sign-off
