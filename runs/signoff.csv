@@ -37,16 +37,16 @@ acic_rel12,bench_burst_cycles,2094
 acic_rel12,bench_timeslot_cycles,22339
 acic_rel12,bench_traffic_end_ns,440201
 acic_rel12,bench_traffic_start_ns,19885
-acic_rel12,cell_area_um2,956604
+acic_rel12,cell_area_um2,956762
 acic_rel12,core_area_um2,2.61025e+06
 acic_rel12,die_area_um2,2.68609e+06
 acic_rel12,die_aspect,1.50013
 acic_rel12,excepted_endpoints,0
 acic_rel12,exceptions,5
-acic_rel12,hold_slack_ns,0.040506
+acic_rel12,hold_slack_ns,0.040516
 acic_rel12,period_ns,7.3
-acic_rel12,power_mw,42.3868
-acic_rel12,setup_slack_ns,0.02693
+acic_rel12,power_mw,42.4018
+acic_rel12,setup_slack_ns,0.034183
 acic_rel12,synth_cells,38703
 acic_rel12,timed_endpoints,33296
-acic_rel12,wire_length_um,3.41469e+06
+acic_rel12,wire_length_um,3.41509e+06
