@@ -363,3 +363,23 @@ No fault was found in the function of the patch itself. Finding 41 is a
 fault of the ECO plan, whose reuse of released gates rests on random
 simulation, as ``flow/eco_cones.py`` states; only the equivalence check
 proves a plan.
+
+9. Faults found in release 1.2's flow
+=====================================
+
+The fault below was found in building release 1.2, not by a review: it
+is in the function stage's script, not in the patch.
+
+.. table:: Findings on release 1.2's flow
+
+   ===  =====================================================  ========  ==========================================================  ===============================
+   No.  Failing case                                           Severity  Fix                                                         Covered by
+   ===  =====================================================  ========  ==========================================================  ===============================
+   42   Release 1.2's function stage wrote a different         Major     With ``ECO_NAME_ORDER=1`` (release 1.2's recipe) both       F11 and E36 beside E35, equal
+        database in each of three runs (R25, section 5):                 lists are taken in name order. ``make signoff`` writes      to the byte; ``make signoff``
+        two lists were sorted by their handles, which spell              the frozen exceptions from the build again and fails        (S33) found the exceptions
+        memory addresses, so the order in which new loads                unless they equal the committed ones.                       equal (run record R26)
+        joined shared nets and hold cells were named
+        changed from run to run, and ``make`` could not
+        rebuild the signed-off database or its exceptions
+   ===  =====================================================  ========  ==========================================================  ===============================

@@ -160,6 +160,13 @@ area reported by ``report_design_area``, SRAMs included.
    F10   5b0e8f9   Release 1.2 function stage again     Function ECO  .           .          .           .           .      .
    R31   dc46e4d   Clean clone, releases 1.0 and 1.1    Views         .           .          .           .           .      .
    S31   5b0e8f9   E34, whole sign-off run              Sign-off      +0.027      0          +0.041      .           0      .
+   R32   4e03aab   Clean clone, releases 1.0 and 1.1    Views         .           .          .           .           .      .
+   E35   4e03aab   Release 1.2 by make, three rounds    Timing ECO    +0.034      0          +0.041      .           0      .
+   F11   4e03aab   Function stage beside E35's          Function ECO  .           .          .           .           .      .
+   E36   4e03aab   Release 1.2 stages beside E35's      Timing ECO    +0.034      0          +0.041      .           0      .
+   T7    4e03aab   Probe of E35's final database        Timing probe  +0.034      0          +0.041      .           .      .
+   S32   4e03aab   E36, partial sign-off run, --record  Sign-off      +0.034      0          +0.041      .           .      956,762
+   S33   1711c4c   R32, make signoff, --release         Sign-off      +0.034      0          +0.041      .           0      956,762
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -298,6 +305,20 @@ F10 a database that differs from E32's. R31 is a clean clone of commit
 dc46e4d that rebuilt releases 1.0 and 1.1 equal to their release build
 to the byte (record R25, section 7).
 
+R32 to S33 are the runs of record R26. R32 is a clean clone of main on a
+machine with empty build folders, cloned at commit 9f54482 and brought
+to commit 4e03aab before any stage that reads the changed files; it
+rebuilt releases 1.0 and 1.1 equal to their release build to the byte.
+E35 is ``make rel12-views`` in R32 at eight threads. F11 and E36 are the
+same stages in the project's build folder, beside E35 and on copies of
+R32's releases 1.0 and 1.1, at eight threads under ``nice``: every
+database, change report and view that they wrote equals E35's to the
+byte. T7 is ``scripts/timing_probe.tcl`` on E35's final database. S32
+ran the sign-off command's bench, size, placement, routing, power,
+slack, exception and SDC checks on E36 with ``--record``. S33 is ``make
+signoff`` in R32 at commit 1711c4c, with release 1.2's sign-off run under
+the release bars.
+
 2. Records
 ==========
 
@@ -326,3 +347,4 @@ to the byte (record R25, section 7).
 - R23, Release 1.2 ECO attempts (F3 to F7, E17 to E23)
 - R24, Release 1.2: dot products and the timing stage's routing (B2 to E29)
 - R25, Release 1.2: launch clocks and resizer chains (E30 to S31)
+- R26, Release 1.2: a repeatable build by ``make`` (R32 to S33)

@@ -8,6 +8,8 @@ interferer with a joint 16-state trellis and decodes the cleaned burst with
 a second trellis. The block is hardened as one flat IHP SG13G2 level named
 `acic` at 137 MHz, with eight SRAM macros. Release 1.1 adds the count of
 weak decisions to the quality word, as a functional ECO on release 1.0's
+routed database. Release 1.2 has release 1.1's function and signs off on
+the kit's current standard-cell Liberty, as a timing ECO on release 1.1's
 routed database.
 
 ![Placed acic by unit](runs/acic_placement.png)
@@ -18,128 +20,89 @@ SRAM stack on the west with its three channel fences, the coefficient
 SRAM on the north edge, the survivor SRAM on the south edge, and the
 register file and ACS lanes in their region at the centre of the logic
 area. R24 and R26 rebuilt the same placement to the figure (-0.451 ns,
-TNS -20.654 ns at placement). The routed layout of release 1.1 (R26) is
-`runs/acic_layout.png`.
+TNS -20.654 ns at placement), and R32 rebuilt release 1.0's final
+database to the byte. The routed layout of release 1.1 (R26) is
+`runs/acic_layout.png`, and that of release 1.2 (E35 of R32)
+`runs/acic_layout_1_2.png`, drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
 The table below compares the specification's targets with the figures of
-release 1.1, from run R26 and its sign-off run S25. R26 is `make signoff`
-at eight threads in a clean clone, with no override. Its release 1.0
-stages were built by `make views` in that clone at commit 9409210, whose
-inputs for them equal the release commit's, and equal R24's and R25's
-to the byte. The clone was then brought to the release commit for
-`make signoff`. Release 1.0's own figures (R24, S20) are the same
-wherever the table does not give both. The runs are described in `runs/`
-(R18 gives R22 to R24, R21 gives R25 and R26).
+release 1.2, from run R32 and its sign-off run S33. R32 is a clean clone
+of main on a machine with empty build folders, built by `make` at eight
+threads with no override; S33 is its `make signoff` at commit 1711c4c,
+which signs release 1.2 off with the release bars and runs its own
+checks (run record R26 gives how the clone was brought to that commit).
+Releases 1.0 and 1.1 (`doc/release.rst`, `doc/release_1_1.rst`) signed
+off on the flow platform's copy of the cell Liberty, revision 0.1.3, and
+release 1.2 on the kit's, revision 0.1.4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Burst cycles, four lanes | at most 3,000 | 2,094 | S25 |
-| Timeslot cycles | at most 36,000 | 22,339 | S25 |
-| Bit-exact against the model | all runs | 9 of 9 runs pass | S25 |
-| Line and branch coverage | 90% | 99.76% and 99.32% | S25 |
-| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S25 |
+| Burst cycles, four lanes | at most 3,000 | 2,094 | S33 |
+| Timeslot cycles | at most 36,000 | 22,339 | S33 |
+| Bit-exact against the model | all runs | 9 of 9 runs pass | S33 |
+| Line and branch coverage | 90% | 99.76% and 99.33% | S33 |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S33 |
 | Lanes | 2 to 8, lowest that meets the bounds | 4; at two lanes the burst takes 3,284 cycles, at eight 1,500 | R01, lane runs L2 and L3 |
-| Standard cells | planned about 31,000 as placed | 38,989 synthesized (38,901 in release 1.0); 51,576 in the final database without fill (51,533 in release 1.0) | R26, R24 |
-| Size of the change | goals 81 added, 0 moved, 217 nets rerouted | 55 added, 14 removed, 0 resized, 0 moved, 162 nets rerouted | S25 |
-| Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | R26 |
-| Starting utilization | 53% within two points | 54.97%, final 62.00% | own check, R26 |
-| Global-route overflow | none before detailed routing | 0 | R26 |
-| Setup, func, slow / typ / fast | met | +0.033 / +1.784 / +2.451 ns | S25 |
-| Setup, shift, slow | met | +16.617 ns | S25 |
-| Hold, func, slow / typ / fast | met | +0.145 / +0.087 / +0.035 ns (shift the same) | S25 |
-| Clock insertion, slow / typ / fast | at most 2.7 ns | 2.551 / 1.625 / 1.120 ns (latest sink) | own check, R26 |
-| Clock skew, slow / typ / fast | within 0.6 ns | 0.575 / 0.345 / 0.220 ns | own check, R26 |
-| Hold buffers | under 8% of cell area | 1.26% (743 cells) | own check, R26 |
-| Slew, capacitance and fanout | within limits | no pin over; worst capacitance 263.9 fF against 300 fF | S25 |
-| Antennas | none | none | S25 |
-| Routing and parasitics | no open, no unannotated net | none | S25 |
-| DRC | clean | clean (SRAMs as black boxes, density not checked) | S25 |
-| Merged SRAM stack DRC | clean | clean at the stack (16 markers inside the SRAMs, as in the kit layout alone) | own check, R26 |
-| LVS | clean | clean (SRAMs as black boxes) | S25 |
-| Static IR drop, VDD / VSS | within 3% | 0.100% / 0.092% | S25 |
-| Power at the workload | reported | 41.6 mW (typical corner) | S25 |
-| DC current density | within the technology LEF | within limits | own check, R26 |
-| Equivalence with the synthesized patched RTL, gate-level simulation | pass | pass | S25 |
-| Layout kept from release 1.0 | ports, pins, outline, placement, clock tree | kept, but for the 14 removed gates and 14 added flops | S25 |
-| Final netlist against the RTL | pass | pass (113 of 25,166 compare points on random cycles) | S25 |
+| Standard cells | planned about 31,000 as placed | 38,703 synthesized (38,683 without buffers and ties); 51,254 placed in the final database | S33 |
+| Size of the change | goals 5,777 added, 192 moved, 12,259 nets rerouted | 4,083 added, 4,416 removed, 143 resized, 95 moved, 9,981 nets rerouted | S33 |
+| Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | S33 |
+| Starting utilization | 53% within two points | 54.97%, final 61.86% | own check, S33 |
+| Setup, func, slow / typ / fast | met | +0.034 / +1.710 / +2.383 ns | S33 |
+| Setup, shift, slow / typ / fast | met | +16.518 / +17.710 / +18.383 ns | S33 |
+| Hold, func, slow / typ / fast | met | +0.158 / +0.087 / +0.041 ns (shift the same) | S33 |
+| Clock insertion, slow / typ / fast | at most 2.7 ns | 2.558 / 1.632 / 1.125 ns (latest sink) | own check, S33 |
+| Clock skew, slow / typ / fast | within 0.6 ns | 0.572 / 0.345 / 0.235 ns | own check, S33 |
+| Hold buffers | under 8% of cell area | 1.32% (775 cells) | own check, S33 |
+| Slew, capacitance and fanout | within limits | no pin over; worst capacitance 264.5 fF against 300 fF | S33 |
+| Antennas | none | none | S33 |
+| Routing and parasitics | no open, no unannotated net | none | S33 |
+| DRC | clean | clean (SRAMs as black boxes, density not checked, the kit's extra rules left out by the release bars) | S33 |
+| Merged SRAM stack DRC | clean | clean at the stack (16 markers inside the SRAMs, as in the kit layout alone) | own check, S33 |
+| LVS | clean | clean (SRAMs as black boxes) | S33 |
+| Static IR drop, VDD / VSS | within 3% | 0.1025% / 0.092% | S33 |
+| Power at the workload | reported | 42.4 mW (typical corner) | S33 |
+| DC current density | within the technology LEF | within limits (634,304 segments) | own check, S33 |
+| Final netlist against the synthesized RTL of release 1.2 | proved equal | 7,670 of 7,670 registers and 84 of 84 outputs proved | S33 |
+| Final netlist against the RTL | pass | pass (40 of 25,235 compare points on random cycles) | S33 |
+| Layout kept from release 1.1 | ports, pins, outline, placement, clock tree | kept, but for the cells listed in `signoff/acic_rel12_frozen.toml` | S33 |
 
 ## Status
 
-Releases 1.0 and 1.1 are signed off. `make signoff` of R26, at commit
-8cda0a0 where that target signed off both releases, ended in SIGNOFF PASS
-for release 1.0 (S24) and release 1.1 (S25), with every own check of both
-passing, and the pending list is empty. The release bars on release 1.1's
-configuration (S26, `--release`) pass as well; S26 ran on F1, whose final
-database equals R26's to the byte. Release 1.1 is commit 8cda0a0, and
-release 1.0 is commit bbc13f0. `doc/release_1_1.rst` and `doc/release.rst`
-give what was run and what was not, and `doc/integration.rst` the figures
-that the chip top needs, from R26. Sign-off reads the SRAMs as black boxes
-in DRC and LVS and checks no metal density; an own check runs the kit's
-deck on the burst SRAM stack with the SRAM layouts merged. `make proofs`
-fails, because the proof of the CFAR `decided` mutant is undecided after
-600 s and holds only to 200 cycles (AMCHUR-ACIC verification notes,
+Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 is commit 1711c4c;
+the commits after it change only documents and run records. `make
+signoff` of R32 at that commit found releases 1.0 and 1.1 equal to their
+release build R26 to the byte, wrote release 1.2's frozen exceptions
+from the build and found them equal to the committed ones, and gave
+SIGNOFF PASS on `signoff/acic_rel12.toml` under the release bars (S33:
+31 passed; lock, levels and faults not applicable, since the clone has
+no lock folder beside it, no macro is a hardened block and no fault run
+is listed), with every own check passing. The pending list is empty.
+`doc/release_1_2.rst` gives what was run and what was not, and
+`doc/integration.rst` the figures that the chip top needs, from R32 and
+S33. Sign-off reads the SRAMs as black boxes in DRC and LVS and checks no
+metal density; an own check runs the kit's deck on the burst SRAM stack
+with the SRAM layouts merged. `make proofs` fails, because the proof of
+the CFAR `decided` mutant is undecided (AMCHUR-ACIC verification notes,
 section 3).
 
-## Release 1.2, in progress
+Release 1.2 was built twice at eight threads in two build folders side
+by side (E35 and E36), and every database, change report and view was
+equal to the byte. Its function stage had not repeated before; the
+cause, lists sorted by handles that spell memory addresses, is fixed
+(run record R26). The margin left is thin: 34 ps of setup at the slow
+corner and 41 ps of hold at the fast corner.
 
-From release 1.2 on, the block signs off on the kit's current
-standard-cell Liberty (`sg13g2_stdcell` revision 0.1.4) at every corner,
-with the kit's SRAM views, as `signoff/acic_rel12.limits.toml` sets.
-Releases 1.0 and 1.1 were signed off on the flow platform's copy of the
-cell Liberty, revision 0.1.3. Release 1.2 is not released yet: its build
-from a clean checkout and its `--release` run are still to be made.
-
-- **Measured:** on release 1.1's final database, the sign-off command
-  (S27) reads -0.245 ns of setup at the slow corner, with 17 failing
-  endpoints (TNS -1.351 ns) and fast hold at +0.002 ns (run record R22:
-  8 of logic depth, 6 of drive or wire, 3 of clock).
-- **Change:** `eco/branch_depth.patch` registers the energy step's tap
-  one cycle ahead, sums the squares as rows, and registers each dot's
-  sample as radix-4 Booth digits. The bench passes bit-exact on it with
-  release 1.1's cycle counts, and `make arith` compares the patch's
-  arithmetic with the multiply operator for every input.
-- **ECO:** `flow/eco_function.tcl` copies the patch's cones into release
-  1.1's database and takes out chains of buffers that the resizer
-  strings in series; `flow/eco_timing.tcl` sizes cells, delays capture
-  clocks, gives registers that launch failing paths an earlier clock from
-  higher up their branch of the tree, and mends hold, in two rounds timed
-  as sign-off times it. Run record R25 gives the causes and the runs.
-- **Build E34** (by hand at eight threads from copies of the committed
-  scripts, on the function stage of E32): setup +0.027 / +1.711 /
-  +2.385 ns and hold +0.158 / +0.087 / +0.041 ns at slow / typical /
-  fast in `func`, setup +16.525 / +17.711 / +18.385 ns in `shift`
-  (probe T6). Clock insertion 2.555 / 1.629 / 1.123 ns and skew 0.572 /
-  0.345 / 0.235 ns (own check). 4,080 cells added, 4,416 removed, 128
-  resized, 84 moved and 9,951 nets rerouted (S30). Every own check of
-  `make check-layout-rel12` passed. `runs/acic_layout_1_2.png` is E34's
-  routed layout, drawn by `scripts/layout_picture.py`.
-- **Sign-off S30** on E34 passed 30 checks, among them slack, clocks,
-  equivalence, RTL, DRC, LVS, IR and the rebuilt views, and failed the
-  frozen check on one start cell that the function stage had resized and
-  moved without listing it; the stage now lists such cells. **S31**, the
-  whole run again with that cell listed and no override, ended in
-  SIGNOFF PASS (32 passed; levels and faults not applicable), on E34 in
-  the build folder, not yet on a clean-checkout build.
-- **Left:** `make signoff` from a clean checkout with release 1.2 in it,
-  the `--release` run, release note 1.2 and the integration figures.
-  Release 1.2's function stage does not repeat to the byte at eight
-  threads (three runs, three databases; R25, section 5), so `make` alone
-  would build a release 1.2 that differs from E34.
-
-R27, a clean clone built at commits 6f1f517 and b589cad, and R31, a clean
-clone of commit dc46e4d, rebuilt releases 1.0 and 1.1 equal to R26 to the
-byte (run records R23, section 6, and R25, section 7).
-
-`make signoff` now builds all three releases. It compares releases 1.0
-and 1.1 to the byte with the files of their release build R26
+`make signoff` builds all three releases. It compares releases 1.0 and
+1.1 to the byte with the files of their release build R26
 (`views/release_1_0.sha256`, `views/release_1_1/release.sha256`, written
 and checked by `scripts/release_hashes.sh`; the GDS and SPEF files carry
-their date and are left out), signs off release 1.2 in full and runs its
-own checks. Until release 1.2 closes, it ends with an error.
-`make signoff-1.0-1.1` runs the sign-off of releases 1.0 and 1.1 on their
-own configurations, as R26 did.
+their date and are left out), writes release 1.2's frozen exceptions
+from its change reports and fails unless they equal the committed ones,
+signs off release 1.2 in full with the release bars and runs its own
+checks. `make signoff-1.0-1.1` runs the sign-off of releases 1.0 and 1.1
+on their own configurations, as R26 did.
 
 ## Layout of the repository
 
@@ -154,7 +117,7 @@ own configurations, as R26 did.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, limits and open items |
-| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, and of release 1.1 in `views/release_1_1/`, written by `make eco-views`; the byte lists of releases 1.0 and 1.1 |
+| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, and of release 1.2 in `views/release_1_2/`, written by `make rel12-views`; the byte lists of releases 1.0 and 1.1 |
 | `eco/` | Release 1.1's change and release 1.2's second patch, the squares' rebuild globs, and the design descriptions of both releases |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
@@ -185,7 +148,8 @@ are also targets of their own (`synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `eco`, `finish`, `views`, for release 1.1
 `eco-source`, `eco-synth`, `eco-function`, `eco-final`, `eco-views`, and
 for release 1.2 `rel12-source`, `rel12-synth`, `rel12-function`,
-`rel12-timing`, `rel12-final`, `rel12-views`), each rerun when the
+`rel12-timing`, `rel12-final`, `rel12-views`, and `rel12-frozen`, which
+writes the frozen exceptions from the change reports), each rerun when the
 content of its inputs changes. `ROUTE_SETUP_REPAIR=0`,
 `ROUTE_ALLOW_OVERFLOW=1` and `ECO_SKIP=1` leave out setup repair at global
 route, the overflow gate and the ECO for a trial, and a run that uses them
@@ -195,5 +159,5 @@ check, which reads the command's IR results and follows it.
 The scripts and settings of every stage up to release 1.0's final
 database are those of release 1.0, so `make` rebuilds that database to
 the byte.
-R15 and R18 to R26 used eight threads, the default; the trials used three
-or four, as their records give.
+R15, R18 to R26 and R32 used eight threads, the default; the trials used
+three or four, as their records give.
