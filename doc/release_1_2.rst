@@ -190,9 +190,10 @@ each release's sign-off and views used.
   (AMCHUR-ACIC verification notes, section 3).
 - **Thin margins**: the margin reached is 34 ps for setup at the slow
   corner and 41 ps for hold at the fast corner. The timing stage aims
-  at 60 ps and 40 ps. A third round took setup from 27 ps to 34 ps;
-  what is left is bound by legalization, where sized cells found no
-  room within their move limit (7 in the third round).
+  at 60 ps and 40 ps. A third round took setup from 27 ps to 34 ps,
+  and a fourth, tried by hand (E37), changed nothing: what is left is
+  bound by legalization, where the sized cells found no room within
+  their move limit.
 
 7. What was run and what was not
 ================================

@@ -230,7 +230,24 @@ the reset check, the views, the abstract's antenna figures, the
 floorplan and fences, the DRC of the merged burst SRAM stack and the DC
 current density.
 
-7. What was not run
+7. A fourth round (E37)
+=======================
+
+E37 is one more round of ``flow/eco_timing.tcl`` on E36's
+``5_3_eco.odb``, by hand at eight threads under ``nice``, in a folder
+outside the project's build folder, with the four change reports as
+``ECO_ADDED``, to see whether more rounds would widen the setup margin.
+It read +0.034 ns before its changes, tried 54 sizes and kept 4, all of
+which moved over their limit in legalization and went back to their old
+sizes; the launch step advanced none of the three registers that it
+tried. It changed nothing and routed no net. The stage has reached a
+fixed point at +0.034 ns, on the estimator's ``operand_data`` to
+``part_high`` paths: the sizes that would gain need more room than the
+move limits give (10 um for release 1.1's cells, 40 um for release
+1.2's own). The stage's log does not name the four cells, so which of
+the two kinds they are was not read. E37's database was not used.
+
+8. What was not run
 ===================
 
 - A second ``make signoff`` from a clean checkout of the commit that
@@ -240,5 +257,6 @@ current density.
   views, exceptions and recorded figures changed, which no stage reads.
 - Releases 1.0 and 1.1 were compared to the byte, not signed off again.
 - Repeatability at another thread count or on another machine.
-- Another closure attempt on the thin setup margin (34 ps at the slow
-  corner).
+- A closure attempt of another kind on the thin setup margin (34 ps at
+  the slow corner); E37 shows that more rounds of the same stage do not
+  widen it.

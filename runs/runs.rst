@@ -167,6 +167,7 @@ area reported by ``report_design_area``, SRAMs included.
    T7    4e03aab   Probe of E35's final database        Timing probe  +0.034      0          +0.041      .           .      .
    S32   4e03aab   E36, partial sign-off run, --record  Sign-off      +0.034      0          +0.041      .           .      956,762
    S33   1711c4c   R32, make signoff, --release         Sign-off      +0.034      0          +0.041      .           0      956,762
+   E37   ebb61ed   Fourth round on E36, by hand         Timing ECO    +0.034      0          +0.041      .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -317,7 +318,8 @@ byte. T7 is ``scripts/timing_probe.tcl`` on E35's final database. S32
 ran the sign-off command's bench, size, placement, routing, power,
 slack, exception and SDC checks on E36 with ``--record``. S33 is ``make
 signoff`` in R32 at commit 1711c4c, with release 1.2's sign-off run under
-the release bars.
+the release bars. E37 is one more timing round on E36's database, by
+hand, which changed nothing.
 
 2. Records
 ==========
