@@ -6,13 +6,15 @@ DESIGN    := acic
 BUILD_DIR ?= build/$(DESIGN)
 RTL_DIR   ?= rtl
 THREADS    = 8
+# The release whose flow the stages run (flow/settings.tcl)
+FLOW_RELEASE := 1.0
 STAMPS    := $(BUILD_DIR)/stamps
 LOGS      := $(BUILD_DIR)/logs
 
 YOSYS     ?= yosys
 OPENROAD  ?= openroad -no_splash -exit
 
-export BUILD_DIR RTL_DIR THREADS
+export BUILD_DIR RTL_DIR THREADS FLOW_RELEASE
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -26,17 +28,18 @@ SYNTH_INPUTS      = flow/synth.tcl $(SETTINGS) $(sort $(wildcard $(RTL_DIR)/*.sv
 FLOORPLAN_INPUTS  = flow/floorplan.tcl flow/scan.tcl flow/channels.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/synth.v
 PDN_INPUTS        = flow/pdn.tcl $(SETTINGS) $(BUILD_DIR)/1_floorplan.odb
 PLACE_INPUTS      = flow/place.tcl flow/scan.tcl flow/channels.tcl flow/repair.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/2_pdn.odb
-CTS_INPUTS        = flow/cts.tcl flow/channels.tcl flow/repair.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/3_place.odb
+CTS_INPUTS        = flow/cts.tcl flow/clock_power.tcl flow/channels.tcl flow/repair.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/3_place.odb
 GROUTE_INPUTS     = flow/global_route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS      = flow/route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
 ECO_INPUTS        = flow/eco.tcl flow/eco_second.tcl flow/eco_steps.tcl flow/skew.tcl flow/opens.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
 FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco.odb
 
-# A stage's stamp holds the hashes of its inputs and is rewritten only when
-# they change, so that a stage reruns on a change of content, not of date.
+# A stage's stamp holds the flow's release and the hashes of its inputs and
+# is rewritten only when they change, so that a stage reruns on a change of
+# content, not of date.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
+	@{ echo "FLOW_RELEASE $(FLOW_RELEASE)"; sha256sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -368,6 +371,62 @@ check-current-density-rel12: $(REL12_DIR)/6_final.odb
 	$(call check_current_density,$(REL12_DIR),$(DESIGN)_rel12)
 
 # ---------------------------------------------------------------------------
+# Release 2.0: release 1.2's function implemented again for lower power
+# ---------------------------------------------------------------------------
+# The sources are release 1.2's (the frozen RTL with both patches). The
+# base flow's stages run on them in a build folder of their own with
+# FLOW_RELEASE=2.0, which takes the base-flow fixes and the clock tree
+# planned for power (specification, section 9).
+REL20_DIR     ?= build/$(DESIGN)_rel20
+REL20_STAMPS  := $(REL20_DIR)/stamps
+REL20_SOURCE  := $(REL20_DIR)/source
+REL20_PATCHES := $(REL12_PATCHES)
+REL20_SOURCE_INPUTS = scripts/eco_source.sh $(REL20_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv model/*.py tests/gen_cases.py tests/cases/*/*))
+REL20_MAKE     = $(MAKE) --no-print-directory BUILD_DIR=$(REL20_DIR) RTL_DIR=$(REL20_SOURCE)/rtl FLOW_RELEASE=2.0
+
+.PHONY: rel20-source rel20-synth rel20-place rel20-cts rel20-global-route rel20-route rel20-final \
+        rel20-ci-flow rel20-early rel20-bench-ci
+
+rel20-source: $(REL20_DIR)/source.done
+
+$(REL20_STAMPS)/source.sha: FORCE
+	$(call stamp,$(REL20_SOURCE_INPUTS))
+
+$(REL20_DIR)/source.done: $(REL20_STAMPS)/source.sha
+	scripts/eco_source.sh $(REL20_SOURCE) $(REL20_PATCHES)
+	@touch $@
+
+rel20-synth: $(REL20_DIR)/source.done
+	$(REL20_MAKE) synth
+
+rel20-place: $(REL20_DIR)/source.done
+	$(REL20_MAKE) place
+
+rel20-cts: $(REL20_DIR)/source.done
+	$(REL20_MAKE) cts
+
+rel20-global-route: $(REL20_DIR)/source.done
+	$(REL20_MAKE) global-route
+
+rel20-route: $(REL20_DIR)/source.done
+	$(REL20_MAKE) route
+
+rel20-final: $(REL20_DIR)/source.done
+	$(REL20_MAKE) finish
+
+# Continuous integration: release 2.0's flow through placement, its
+# floorplan checks and the early sign-off run on the placed database
+rel20-ci-flow: $(REL20_DIR)/source.done
+	$(REL20_MAKE) ci-flow
+
+rel20-early: rel20-ci-flow
+	$(SIGNOFF) run signoff/acic_rel20.toml --early $(REL20_DIR)/3_place.odb -j $(SIGNOFF_JOBS)
+
+rel20-bench-ci: $(REL20_DIR)/source.done
+	$(SIGNOFF) run signoff/acic_rel20.toml --only lock,design,bench \
+	    --out build/signoff/function_rel20_ci -j $(SIGNOFF_JOBS)
+
+# ---------------------------------------------------------------------------
 # Tests and sign-off
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
@@ -421,7 +480,7 @@ arith: $(REL12_DIR)/source.done
 	@grep -q "^arith: [0-9]* mismatches" build/arith/mutated.log || { echo "arith: the mutated copy failed without mismatches"; exit 1; }
 	@echo "arith: the mutated copy failed on mismatches, as it must"
 
-ci: test-model bench eco-bench-ci rel12-bench-ci arith lanes proofs-ci ci-flow early
+ci: test-model bench eco-bench-ci rel12-bench-ci rel20-bench-ci arith lanes proofs-ci rel20-ci-flow rel20-early
 
 # ---------------------------------------------------------------------------
 # Hand-off views

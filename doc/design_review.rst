@@ -383,3 +383,74 @@ is in the function stage's script, not in the patch.
         changed from run to run, and ``make`` could not
         rebuild the signed-off database or its exceptions
    ===  =====================================================  ========  ==========================================================  ===============================
+
+10. Review of the release 2.0 clock and power plan
+==================================================
+
+The clock and power plan of release 2.0 (specification, section 9.1), its
+measurement (run record R27), the clock stage (``flow/cts.tcl`` with
+``flow/clock_power.tcl``), the base-flow fixes and release 2.0's
+sign-off configuration were read by a reviewer new to the change, against
+the specification, before the first full run. The reviewer's sessions
+were read-only, at one thread, on trial C19's clock-stage database
+(run record R28) and on the final databases of releases 1.0 and 1.2.
+Findings 43 to 55 follow, with their fixes.
+
+.. table:: Findings on the release 2.0 plan
+
+   ===  =====================================================  ========  ==========================================================  ===============================
+   No.  Failing case                                           Severity  Fix                                                         Covered by
+   ===  =====================================================  ========  ==========================================================  ===============================
+   43   The slew sizing cannot keep the plan's 0.12 ns at      Major     Clock gates are split by span whatever their size, the      Clock stage log of the first
+        the typical corner: in C19 four clock pins of                    slow-corner limit is 0.16 ns, and the sizing runs until     full run; sign-off's clock
+        ``u_cfg_regs.request_data`` read 137 ps behind a                 no net is over it or the largest size is reached, after     check (``clock_slew_ps``)
+        ``sg13g2_buf_16`` that drives 857 um of wire, since              the tree and after balancing
+        a gated group under 32 registers was never split
+   44   The base ECO repairs at 0.02 ns and the clock stage    Major     From release 2.0 on, repair aims 0.06 ns above setup and    Sign-off of release 2.0
+        at 0.03 ns, below the goals of 0.034 ns setup and                0.05 ns above hold in the ECO, and 0.05 ns above hold in    (goals ``setup_slack_ns`` and
+        0.040 ns hold; release 1.0's ECO ended at 0.035 ns               the clock stage and at global route                         ``hold_slack_ns``)
+   45   ``make signoff`` neither builds release 2.0 nor        Major     Release 2.0's build, views and own checks join              ``make signoff``
+        judges ``signoff/acic_rel20.toml``, and release 2.0              ``make signoff``, and its views join the configuration's
+        has no hand-off views                                            ``rebuilt`` table once built
+   46   The skew budget of section 9.1 added to 0.49 ns,       Major     The budget is derived from the ECO's bound on capture       Own clock check at the clock
+        not 0.45; it gave routing and the ECO 0.1 ns where               clocks (0.55 ns) and from release 1.0's rise of 0.16 ns:    stage and on the final
+        release 1.0's rose by 0.16 ns, and it set the fast               the clock stage ends within 0.44 ns at the slow corner.     database
+        corner's hold skew below release 1.2's 0.235 ns                  The hold budget rests on the measured skew between the
+                                                                         registers of a path
+   47   The ACS and register-file hold argument assumed        Minor     Restated from the measured skew between connected           Hold at the fast corner after
+        that these registers share taps; they lie on 50                  registers at the fast corner: 0.032 ns at the 90th          the clock stage and the ECO
+        taps with 0.12 ns of spread at the fast corner                   percentile and 0.065 ns at most in C19, against 0.030 and
+                                                                         0.105 ns in release 1.2
+   48   56 of 58 tap buffers drive one load, the root of       Minor     The tap buffer is ``sg13g2_buf_4``; the gate tap buffer     Loads column of
+        their tap's tree, so ``sg13g2_buf_8`` there is                   stays ``sg13g2_buf_8``                                      ``scripts/clock_kinds.tcl``
+        delay bought with power                                                                                                      on the first full run
+   49   The plan gave the buffers' slow-to-fast ratio as       Minor     Corrected to 0.45 to 0.55 for the buffers and 0.43 to       Spread of group means at the
+        the delay cells' (0.43 to 0.45); from the tables                 0.49 for the delay cells, with the mismatch it leaves       fast corner
+        they are 0.45 to 0.55 and 0.43 to 0.49
+   50   The slew sizing stopped after three passes without     Minor     It loops until no driver is sized, reports the nets still   Clock stage log
+        checking its last change, and cells added after it               over the limit, and runs again after balancing
+        were never checked
+   51   ``scripts/hold_share.py`` counts every delay cell as   Minor     Delay cells that drive a clock net are left out; release    Own hold check on release 1.2
+        a hold cell, and release 2.0 balances its tree with              1.2's share is unchanged at 1.32% (775 cells)               (1.32%) and on release 2.0
+        them
+   52   The stage stamps hold file hashes only, so a stage     Minor     Each stamp holds the flow's release, and the Makefile's     Stamps of ``build/acic`` and
+        run with ``FLOW_RELEASE=2.0`` in release 1.0's                   default is set, not taken from the environment              ``build/acic_rel20``
+        folder would be taken for release 1.0's
+   53   CI no longer places release 1.0                        Minor     Kept as asked for release 2.0: CI places release 2.0.       Byte comparison of releases
+                                                                         Release 1.0's stages are rebuilt and compared to the        1.0 to 1.2
+                                                                         byte by the release target, not in CI
+   54   The join rule first committed for release 2.0 joined   Minor     A cell joins when it lies within 30 um of the fence, as     Largest legalization move in
+        any cell west of the fence's east edge, which is                 R20 measured, or anywhere over the burst stack, from        the first full run
+        R20's long move again for cells in the base                      where eviction would move it into the mouth column
+   55   The code accepts up to 0.275 ns of SRAM lead and the   Minor     The plan states 0.275 ns and bounds the mean clock          Own clock check on the final
+        plan budgeted 0.25 ns; the plan set no bound on the              arrival within 0.1 ns of release 1.2's at every corner      database
+        mean arrival that the chip top balances against
+   ===  =====================================================  ========  ==========================================================  ===============================
+
+Finding 53 is answered by the plan rather than fixed. The reviewer's
+trial figures were reproduced: skew 0.389, 0.220 and 0.142 ns, insertion
+2.395 ns and the worst typical clock-pin slew 137 ps, with every SRAM lead
+within 0.4 ns and no clock net over a fanout of 8. Reading the
+constraints again after the parasitics, as ``flow/eco_steps.tcl`` now
+does, gave release 1.2's final database S33's slack to 0.1 ps. No
+extraction and no routed figure of release 2.0 was part of the review.

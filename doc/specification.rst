@@ -534,6 +534,95 @@ eight sinks a buffer, which is the kit's fanout limit. ``clk`` and
 capture flops by up to 0.4 ns, which helps the read path and the SRAM input
 hold.
 
+9.1 Tree planned for power
+--------------------------
+
+Release 1.2's clock network draws 20.95 mW of its 42.40 mW, and its tree
+was planned for skew alone: 2,088 of the tree builder's buffers are
+``sg13g2_buf_8``, 537 dummy loads balance its branches, and the taps are
+balanced to the latest group's mean arrival with chains of up to 12
+``sg13g2_buf_8`` (run record R27). From release 2.0 on, the tree is built
+as below. The trunk, the taps' grouping and the SRAM clock lead stay as
+they were.
+
+.. table:: Clock tree from release 2.0
+
+   ======================  ===================================================================
+   Part                    Plan
+   ======================  ===================================================================
+   Trunk                   ``sg13g2_buf_16`` every 600 um on double width and spacing, as
+                           before. Its nets are up to 600 um long with a tap pair or a hub
+                           at the end, and the largest buffer keeps their slew low.
+   Clock gates             Cloned by region and split by a span of 300 um whatever the
+                           number of their registers, so that no gated leaf spreads over
+                           the core.
+   Taps                    Sinks grouped by region into taps of at most 350 um span. The
+                           tap buffer, ``sg13g2_buf_4``, drives the root of its tap's tree
+                           alone. The gate tap buffer, ``sg13g2_buf_8``, drives the clock
+                           gates spread over the tap.
+   Leaves and levels       Clusters of at most 8 sinks within 100 um. The tree builder
+                           takes its root buffer (``sg13g2_buf_2``) for every level and
+                           leaf when its capacitance derate is 1.0, and no dummy load is
+                           added.
+   Clock-pin slew          A driver whose sinks see more than 0.16 ns at the slow corner is
+                           sized up a step at a time, up to ``sg13g2_buf_16``, after the
+                           tree and again after balancing. Where the wire sets the slew,
+                           the typical corner reads about 0.75 times the slow one, so the
+                           pins stay near 0.12 ns against sign-off's 0.15 ns.
+   Balance                 The latest group of registers (a tap's free registers or a clock
+                           gate's) sets the target. Groups earlier than the target less
+                           0.05 ns are delayed up to it, first whole taps, then clock gates,
+                           then each tap's free registers. Delay is made by
+                           ``sg13g2_dlygate4sd3_1`` (0.64 ns at the slow corner),
+                           ``sg13g2_dlygate4sd1_1`` (0.27 ns) and ``sg13g2_buf_2``
+                           (0.13 ns), largest first, and each pass is legalized before
+                           the arrivals are read again.
+   SRAM clock lead         Unchanged: buffers of 0.15 ns beside the pin until it leads the
+                           mean of its capture flops by 0.2 ns to the nearest buffer, so by
+                           up to 0.275 ns, within the 0.4 ns above.
+   ======================  ===================================================================
+
+A delay cell gives about ten times the delay of a ``sg13g2_buf_8`` for the
+same internal power, and one cell replaces a chain of several buffers and
+their nets. Most gaps are short, though, and most balance cells are
+``sg13g2_buf_2``. From the slow to the fast corner the delay cells scale
+by 0.43 to 0.49 and the buffers by 0.45 to 0.55, so a group delayed
+mostly by delay cells arrives up to about 0.03 ns early at the fast corner
+for each nanosecond of delay against one delayed by buffers.
+
+The own check's skew limit of 0.6 ns counts every sink, SRAM clock pins
+included. The ECO stages end within it, because they delay a capture clock
+only up to 0.55 ns after the earliest sink. They also widen the skew:
+release 1.0's went from 0.41 ns at the clock stage to 0.57 ns in release
+1.2's final database. The clock stage must therefore end within 0.44 ns
+at the slow corner. The share of it at the clock stage is up to 0.275 ns
+of SRAM lead below the mean of the capture flops, about 0.19 ns of spread
+of the registers around their mean, and the rest between the groups.
+
+Hold is budgeted by class at the fast corner. The ACS recursion and the
+register file reads run between registers of the register file and lane
+region, which lies on about 50 taps. Between registers that a path joins
+the clock skew at the fast corner is 0.032 ns at the 90th percentile and
+0.065 ns at most in the first tree, against 0.030 and 0.105 ns in release
+1.2's final database, so these paths need no more hold cells than before.
+Paths between taps, such as the burst channels to the read data register,
+may see the whole skew of about 0.2 ns and are repaired with delay cells.
+The SRAM inputs keep their budget of one delay cell a pin (section 7).
+Every repair aims 0.05 ns above hold and 0.06 ns above setup, so that the
+sign-off margins stay at least those of release 1.2. The hold cells must
+stay under the specification's 8% of the cell area, where release 1.2
+used 1.32%.
+
+The chip top balances the block against its neighbours with the mean
+clock arrival at its registers. Release 2.0 is a drop-in for release 1.2,
+so that mean stays within 0.1 ns of release 1.2's at every corner (2.285,
+1.459 and 1.005 ns at the slow, typical and fast corners, over every sink).
+
+The clock power expected from this plan is 11.1 mW, against 20.95 mW in
+release 1.2, from the cells' own power at the clock rate (run record R27).
+The first tree built by it read 11.3 mW in the project's own estimate,
+which gives release 1.2 21.4 mW (run record R28).
+
 10. Size
 ========
 

@@ -160,11 +160,52 @@ proc channel_add {group inst} {
 # Buffers, delay cells, ties and clock buffers that serve only one channel
 # join its group, so that legalization keeps them in the channel rather
 # than pushing them out of the fence. Runs before every legalization.
+# Whether a cell may join a channel's group from where it stands: within
+# the margin, in um, of the fence, or anywhere over the burst stack, from
+# where eviction would only crowd it into the mouth column.
+set join_margin 30.0
+proc near_fence {inst group margin stack} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set reach [expr {$margin * $dbu}]
+    lassign $stack stack_right stack_bottom stack_top
+    if {$x <= $stack_right && $y >= $stack_bottom && $y <= $stack_top} {
+        return 1
+    }
+    foreach fence [[$group getRegion] getBoundaries] {
+        if {$x >= [$fence xMin] - $reach && $x <= [$fence xMax] + $reach &&
+            $y >= [$fence yMin] - $reach && $y <= [$fence yMax] + $reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# East edge, bottom and top of the burst stack with its halo, in dbu
+proc stack_extent {} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set right ""
+    set bottom ""
+    set top ""
+    foreach inst [$block getInsts] {
+        if {[channel_of_macro $inst] eq ""} continue
+        set box [$inst getBBox]
+        if {$right eq "" || [$box xMax] > $right} { set right [$box xMax] }
+        if {$bottom eq "" || [$box yMin] < $bottom} { set bottom [$box yMin] }
+        if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
+    }
+    return [list [expr {$right + $halo}] [expr {$bottom - $halo}] [expr {$top + $halo}]]
+}
+
 proc channel_join {{evict 1}} {
     set block [ord::get_db_block]
     if {[$block findGroup channel_A] eq "NULL"} { return 0 }
     set joined 0
     set changed 1
+    set stack [stack_extent]
     while {$changed} {
         set changed 0
         foreach inst [$block getInsts] {
@@ -203,6 +244,10 @@ proc channel_join {{evict 1}} {
                 if {$channel eq ""} break
             }
             if {$channel eq ""} continue
+            # From release 2.0 on, a cell far from the fence and not over
+            # the stack stays out, so that legalization makes no long move
+            # of a repeater or trunk buffer (run record R20).
+            if {$::flow_release ne "1.0" && ![near_fence $inst [$block findGroup channel_$channel] $::join_margin $stack]} continue
             [$block findGroup channel_$channel] addInst $inst
             incr joined
             set changed 1

@@ -15,6 +15,44 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# Tree plan
+# ---------------------------------------------------------------------------
+# Clock gates, trunk, taps and the tree builder's settings. Release 2.0's
+# tree is planned for power and sets its own.
+set gate_span  300.0
+set gate_least 16
+set gate_most  48
+set gate_cell_pattern {sg13g2_*lgcp_*}
+set trunk_cell    sg13g2_buf_16
+set tap_cell      $trunk_cell
+set gate_tap_cell $trunk_cell
+set trunk_spacing 600.0
+set tap_span      350.0
+set branch_limit  4
+set buffer_count  0
+set taps          {}
+
+# The kit's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks.
+# The tree gets no rule of its own: only the trunk keeps one through
+# routing.
+set tree_args {
+  -buf_list                      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  -root_buf                      sg13g2_buf_8
+  -sink_clustering_enable
+  -sink_clustering_size          8
+  -sink_clustering_max_diameter  100
+  -macro_clustering_size         8
+  -distance_between_buffers      400
+  -apply_ndr                     none
+  -repair_clock_nets
+}
+set split_cell    sg13g2_buf_8
+
+if {$flow_release ne "1.0"} {
+  source $flow_dir/clock_power.tcl
+}
+
+# ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 # The clock pins sit at the south-west corner, below the burst stack. The
@@ -168,10 +206,6 @@ proc pin_xy {iterm} {
 # two-level subtree holds, is cloned so that each part drives one compact
 # group. Every gate then moves to the middle of its group, which keeps the
 # gated subtrees shallow.
-set gate_span  300.0
-set gate_least 16
-set gate_most  48
-set gate_cell_pattern {sg13g2_*lgcp_*}
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match $gate_cell_pattern [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
@@ -234,18 +268,12 @@ puts "Clock gates: [llength $gates] gates, $clones clones added"
 # that the gated registers start one stage earlier. Buffers and nets get
 # names of their own, because a name shared by a net and an instance is
 # ambiguous in a SPEF file.
-set trunk_cell    sg13g2_buf_16
-set trunk_spacing 600.0
-set tap_span      350.0
-set branch_limit  4
-set buffer_count  0
-set taps          {}
 
 proc add_buffer {kind clock x y input} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set index [incr ::buffer_count]
-  set master [[ord::get_db] findMaster $::trunk_cell]
+  set master [[ord::get_db] findMaster [dict get [dict create trunk $::trunk_cell tap $::tap_cell gate_tap $::gate_tap_cell] $kind]]
   set buffer [odb::dbInst_create $block $master ${clock}_${kind}_buffer_$index]
   set output [odb::dbNet_create $block ${clock}_${kind}_$index]
   $output setSigType CLOCK
@@ -533,21 +561,9 @@ foreach clock_port {clk cfg_clk} {
   create_clock -name $clock_port -period $period [get_pins [dict get $tap_drivers $clock_port]]
 }
 
-# The kit's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks.
-# The tree gets no rule of its own: only the trunk keeps one through
-# routing. The net names go as one plain string: as a Tcl list, their
-# escaped brackets would be quoted again and not found.
-clock_tree_synthesis \
-  -clk_nets                      [join $clock_nets " "] \
-  -buf_list                      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf                      sg13g2_buf_8 \
-  -sink_clustering_enable \
-  -sink_clustering_size          8 \
-  -sink_clustering_max_diameter  100 \
-  -macro_clustering_size         8 \
-  -distance_between_buffers      400 \
-  -apply_ndr                     none \
-  -repair_clock_nets
+# The net names go as one plain string: as a Tcl list, their escaped
+# brackets would be quoted again and not found.
+clock_tree_synthesis -clk_nets [join $clock_nets " "] {*}$tree_args
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -561,7 +577,6 @@ detailed_placement
 # loads, over the kit's limit of 8. Their loads are split by position into
 # groups of 8, each behind a buffer of its own, ahead of the balancing.
 set fanout_limit 8
-set split_cell   sg13g2_buf_8
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -702,6 +717,10 @@ set balance_steps {
   gate sg13g2_buf_2 0.10 8
   free sg13g2_buf_8 0.10 12
 }
+if {$flow_release ne "1.0"} {
+  balance_for_skew
+  set balance_steps {}
+}
 set target [balance_target]
 foreach {step cell delay limit} $balance_steps {
   for {set pass 0} {$pass < 2} {incr pass} {
@@ -837,7 +856,7 @@ if {[llength [remove_rebuffer_chains]] > 0} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
 }
 
-repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
+repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent 20
 channel_join
 detailed_placement
 check_placement -verbose

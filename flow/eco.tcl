@@ -72,9 +72,9 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 delay_capture_clocks
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
+repair_timing -hold  -hold_margin $eco_hold_margin -max_buffer_percent 2
 eco_legalize $before {}
 eco_route $build_dir/5_route.odb
 filler_placement $fill_cells

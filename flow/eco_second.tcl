@@ -45,9 +45,9 @@ set count [buffer_at_drivers [dict merge $violators $near] sg13g2_buf_4]
 utl::report "ECO: $count nets over the slew or capacitance limit, or within 15% of the capacitance limit, buffered at their driver ([dict size $violators] over, [dict size $near] near)"
 set count [buffer_at_drivers [slow_stage_nets 0.8] sg13g2_buf_4]
 utl::report "ECO: $count nets of failing paths with over 0.8 ns of slew buffered at their driver"
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -max_passes 5 \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes 5 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
-repair_timing -hold  -hold_margin 0.02 -max_buffer_percent 2
+repair_timing -hold  -hold_margin $eco_hold_margin -max_buffer_percent 2
 eco_legalize $before $clock_nets
 eco_route $build_dir/5_3_eco_first.odb
 

@@ -39,6 +39,13 @@ proc extract_corners {database tag} {
     foreach corner $::corners {
         read_spef -corner $corner $::build_dir/eco_${tag}_$corner.spef
     }
+
+    # The port budgets count from the mean clock arrival when the
+    # constraints are read, so from release 2.0 on they are read again on
+    # the extracted clocks, as sign-off reads them (run record R19).
+    if {$::flow_release ne "1.0"} {
+        read_constraints
+    }
 }
 
 proc report_eco {tag} {

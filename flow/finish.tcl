@@ -104,7 +104,10 @@ extract_parasitics -ext_model_file $rcx_rules
 set applied 1.0
 foreach corner {typ slow fast} {
   set scale  [dict get $corner_cap_scale $corner]
-  set factor [expr {$scale / $applied}]
+  # adjust_rc scales the extracted values, not the last adjustment: release
+  # 1.0's fast files hold 0.786 times the nominal capacitance (run record
+  # R19), and from release 2.0 on each corner takes its own scale.
+  set factor [expr {$flow_release eq "1.0" ? $scale / $applied : $scale}]
   adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
   set applied $scale
   write_spef $build_dir/${design}_$corner.spef

@@ -126,7 +126,7 @@ estimate_parasitics -global_routing
 if {![info exists ::env(ROUTE_SETUP_REPAIR)] || $::env(ROUTE_SETUP_REPAIR)} {
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 5 -skip_buffering
 }
-repair_timing -hold  -hold_margin 0.03 -max_buffer_percent 20
+repair_timing -hold  -hold_margin $hold_margin -max_buffer_percent 20
 
 global_route -start_incremental
 channel_join

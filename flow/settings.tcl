@@ -12,6 +12,15 @@ set build_dir    [file normalize [expr {[info exists ::env(BUILD_DIR)] ? $::env(
 set rtl_dir      [file normalize [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "$project_dir/rtl"}]]
 set report_dir   $build_dir/reports
 set threads      [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+
+# The release whose flow runs. Release 1.0's flow is frozen: its stages
+# read no setting that a later release changes. From release 2.0 on, the
+# base-flow fixes of run records R19 and R20 and the clock tree planned
+# for power (specification, section 9) apply.
+set flow_release [expr {[info exists ::env(FLOW_RELEASE)] ? $::env(FLOW_RELEASE) : "1.0"}]
+if {$flow_release ni {1.0 2.0}} {
+    error "settings: FLOW_RELEASE $flow_release is neither 1.0 nor 2.0"
+}
 file mkdir $build_dir $report_dir
 
 set func_sdc     $project_dir/constraints/acic_func.sdc
@@ -127,6 +136,16 @@ set clock_layers     {Metal3 Metal5}
 set power_layers     {Metal1 Metal5 TopMetal1}
 set place_density    [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.65}]
 set layer_adjustment [dict create Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15]
+
+# ---------------------------------------------------------------------------
+# Repair margins
+# ---------------------------------------------------------------------------
+# Release 1.0's ECO left 35 ps of hold at sign-off. From release 2.0 on the
+# goals ask for 34 ps of setup and 40 ps of hold at sign-off, so every
+# repair aims above them.
+set hold_margin     [expr {$flow_release eq "1.0" ? 0.03 : 0.05}]
+set eco_setup_margin [expr {$flow_release eq "1.0" ? 0.02 : 0.06}]
+set eco_hold_margin  [expr {$flow_release eq "1.0" ? 0.02 : 0.05}]
 
 # ---------------------------------------------------------------------------
 # Scan

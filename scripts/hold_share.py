@@ -12,7 +12,8 @@ import odb
 LIMIT_PCT = 8.0
 
 # Hold repair names its cells hold<N>, and the ECO names its own eco_hold<N>.
-# Delay cells serve only hold, whatever their name.
+# Delay cells serve only hold, whatever their name, except those that drive
+# a clock net, which balance release 2.0's tree.
 HOLD_NAME = re.compile(r"^(eco_)?hold_?\d+$")
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
 PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap)_")
@@ -35,7 +36,9 @@ for inst in block.getInsts():
         continue
     area = master.getWidth() * master.getHeight() / units**2
     cell_area += area
-    if HOLD_NAME.match(inst.getName()) or DELAY_CELL.match(master.getName()):
+    drives_clock = any(term.isOutputSignal() and term.getNet() is not None
+                       and term.getNet().getSigType() == "CLOCK" for term in inst.getITerms())
+    if HOLD_NAME.match(inst.getName()) or (DELAY_CELL.match(master.getName()) and not drives_clock):
         hold_area += area
         hold_cells += 1
 

@@ -4,6 +4,9 @@
 # $PYTHON_EXE scripts/placement_picture.py build/acic/3_place.odb
 #   --out runs/acic_placement.png --width 800 [--out LARGE.png --width 2400]
 #   [--path worst_setup_path.txt]
+# $PYTHON_EXE scripts/placement_picture.py build/acic_rel12/6_final.odb
+#   --out runs/acic_layout_units_1_2.png --width 1100
+#   --units top --clock-cells --trunk _trunk_ --no-fences
 
 import argparse
 import os
@@ -34,7 +37,26 @@ UNITS = [
 ]
 OTHER = ("Buffers, clock, ties", 0xc4c4c4)
 
-SYNTHESIZED = re.compile(r"^_\d+_$")
+# Top-level instances, for --units top
+TOP_UNIT = re.compile(r"^(u_[^.]+)\.")
+TOP_COLOURS = {
+    "u_detector":        0x9467bd,
+    "u_estimator":       0x1f77b4,
+    "u_burst_mem":       0x8c564b,
+    "u_regen":           0x2ca02c,
+    "u_cfg_regs":        0xe377c2,
+    "u_stream_in":       0xbcbd22,
+    "u_sequencer":       0x17becf,
+    "u_core_reset_sync": 0xff7f0e,
+    "u_cfg_reset_sync":  0xffbb78,
+}
+SPARE_COLOURS = [0x98df8a, 0xaec7e8, 0xc5b0d5, 0xc49c94, 0xf7b6d2, 0xdbdb8d, 0x9edae5]
+INSERTED = ("Inserted by tools", 0xe2e2e2)
+CLOCK = ("Clock tree", 0x5a5a5a)
+TRUNK_COLOURS = [0xe8000b, 0x000000, 0x0044cc]
+
+# Gates from synthesis, and gates that an ECO copied from a patched netlist
+SYNTHESIZED = re.compile(r"^(_\d+_|[a-z0-9]+_cell_\d+)$")
 SUPPORT = re.compile(r"^sg13g2_(tie|fill|decap|antenna)")
 SRAM = re.compile(r"^RM_IHPSG13")
 
@@ -45,16 +67,10 @@ LARGEST_NET = 24
 
 SRAM_FILL = 0xf2f2f2
 OUTLINE = 0x303030
+CORE = 0x808080
 FENCE = 0x000000
 PATH = 0x000000
 TEXT = 0x000000
-
-
-def unit_of(name):
-    for index, (_, _, prefixes) in enumerate(UNITS):
-        if name.startswith(prefixes):
-            return index
-    return None
 
 
 # ---------------------------------------------------------------------------
@@ -66,6 +82,11 @@ parser.add_argument("--out", action="append", required=True, help="PNG file, onc
 parser.add_argument("--width", action="append", type=int, help="picture width in pixels, once per --out")
 parser.add_argument("--path", help="text file with the instances of a timing path, one a line")
 parser.add_argument("--lef", action="append", help="LEF files for the cell sizes (default: the kit's)")
+parser.add_argument("--units", choices=("function", "top"), default="function",
+                    help="colour by the function table or by top-level instance")
+parser.add_argument("--clock-cells", action="store_true", help="give the clock-tree cells a colour of their own")
+parser.add_argument("--trunk", help="regular expression for the nets whose routed wires are drawn")
+parser.add_argument("--no-fences", action="store_true", help="leave out the channel fences")
 arguments = parser.parse_args()
 widths = arguments.width or [800]
 if len(widths) != len(arguments.out):
@@ -116,9 +137,13 @@ if not sizes:
 text = def_path.read_text()
 
 
-def section(name):
+def statements(name):
     found = re.search(rf"^\s*{name}\s+\d+\s*;(.*?)^\s*END\s+{name}", text, re.M | re.S)
-    return [statement.split() for statement in found.group(1).split(";") if statement.strip()] if found else []
+    return [statement for statement in found.group(1).split(";") if statement.strip()] if found else []
+
+
+def section(name):
+    return [statement.split() for statement in statements(name)]
 
 
 def clean(name):
@@ -127,6 +152,17 @@ def clean(name):
 
 scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
 die = [float(value) / scale for value in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
+
+# Core from the rows, one row height above the highest
+rows_found = [tuple(int(value) for value in found) for found in
+              re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+\d+\s+STEP\s+(\d+)", text, re.M)]
+core = None
+if rows_found:
+    row_bottoms = sorted({y for _, y, _, _ in rows_found})
+    row_height = min((upper - lower for lower, upper in zip(row_bottoms, row_bottoms[1:])), default=0)
+    core = kdb.DBox(min(x for x, _, _, _ in rows_found) / scale, row_bottoms[0] / scale,
+                    max(x + count * step for x, _, count, step in rows_found) / scale,
+                    (row_bottoms[-1] + row_height) / scale)
 
 cells = {}
 missing = Counter()
@@ -152,17 +188,36 @@ if not cells:
     sys.exit(f"placement_picture: {def_path} has no placed components")
 
 fences = []
-for words in section("REGIONS"):
+for words in [] if arguments.no_fences else section("REGIONS"):
     if words[0] == "-" and "FENCE" in words:
         numbers = [float(word) / scale for word in words[2:] if re.match(r"^-?\d+$", word)]
         fences.append((words[1], kdb.DBox(*numbers[:4])))
 
+
+def wires(routing):
+    """Point lists of the routed segments, without vias and patches."""
+    found = []
+    for piece in re.split(r"\bNEW\b", routing.split("+")[0]):
+        for run in re.split(r"\bVIRTUAL\b", re.split(r"\bRECT\b", piece)[0]):
+            points = []
+            for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", run):
+                last = points[-1] if points else None
+                points.append(kdb.DPoint(last.x if x == "*" else float(x) / scale,
+                                         last.y if y == "*" else float(y) / scale))
+            if len(points) >= 2:
+                found.append(points)
+    return found
+
+
+trunk_pattern = re.compile(arguments.trunk) if arguments.trunk else None
+trunks = {}
 nets = []
-for words in section("NETS"):
-    if words[0] != "-":
+clock_driven = set()
+for statement in statements("NETS"):
+    head, _, tail = statement.partition("+")
+    words = head.split()
+    if not words or words[0] != "-":
         continue
-    if "+" in words:
-        words = words[:words.index("+")]
     pins = []
     for index, word in enumerate(words):
         if word == "(" and words[index + 1] != "PIN" and words[index + 2] not in SKIPPED_PINS:
@@ -170,9 +225,41 @@ for words in section("NETS"):
     if 2 <= len(pins) <= LARGEST_NET:
         nets.append(pins)
 
+    # A cell that has any pin but a register's clock on a clock net is a
+    # clock buffer, a clock gate or a dummy load.
+    if re.search(r"\bUSE\s+CLOCK\b", tail):
+        for index, word in enumerate(words):
+            if word == "(" and words[index + 1] != "PIN" and words[index + 2] != "CLK":
+                clock_driven.add(clean(words[index + 1]))
+
+    name = clean(words[1])
+    found = trunk_pattern.search(name) if trunk_pattern else None
+    if found and "ROUTED" in tail:
+        trunks.setdefault(name[:found.start()], []).extend(wires(tail.split("ROUTED", 1)[1]))
+if trunk_pattern and not trunks:
+    sys.exit(f"placement_picture: no routed net of {def_path} matches {arguments.trunk}")
+
 # ---------------------------------------------------------------------------
 # Units from names and connectivity
 # ---------------------------------------------------------------------------
+if arguments.units == "top":
+    named = sorted({found.group(1) for found in map(TOP_UNIT.match, cells) if found})
+    spare = iter(SPARE_COLOURS)
+    groups = [(name, TOP_COLOURS.get(name) or next(spare, OTHER[1])) for name in named]
+    group_index = {name: index for index, (name, _) in enumerate(groups)}
+
+    def unit_of(name):
+        found = TOP_UNIT.match(name)
+        return group_index[found.group(1)] if found else None
+else:
+    groups = [(label, colour) for label, colour, _ in UNITS]
+
+    def unit_of(name):
+        for index, (_, _, prefixes) in enumerate(UNITS):
+            if name.startswith(prefixes):
+                return index
+        return None
+
 # Synthesis flattened the netlist, so only registers and clock gates keep
 # their hierarchical names. Each synthesized gate takes the unit of the
 # nearest named cell through signal nets, with placement buffers passed
@@ -203,6 +290,8 @@ while frontier:
         inferred[name] = count.most_common(1)[0][0]
     frontier = list(votes)
 
+other_index = len(groups)
+clock_index = other_index + 1
 colour_of = {}
 counts = Counter()
 for name, (master, _) in cells.items():
@@ -212,12 +301,17 @@ for name, (master, _) in cells.items():
         index = unit[name]
     elif SYNTHESIZED.match(name) and name in inferred:
         index = inferred[name]
+    elif arguments.clock_cells and name in clock_driven:
+        index = clock_index
     else:
-        index = len(UNITS)
+        index = other_index
     colour_of[name] = index
     counts[index] += 1
 
-labels = [label for label, _, _ in UNITS] + [OTHER[0]]
+other = INSERTED if arguments.clock_cells or arguments.units == "top" else OTHER
+labels = [label for label, _ in groups] + [other[0]]
+if arguments.clock_cells:
+    labels.append(CLOCK[0])
 for index, label in enumerate(labels):
     print(f"{label:26s} {counts[index]:7d} cells")
 synthesized = [name for name in cells if SYNTHESIZED.match(name) and name not in unit]
@@ -252,17 +346,23 @@ def write(target, label, x, y, height):
     top.shapes(target).insert(region.moved(kdb.Vector(round(x / layout.dbu), round(y / layout.dbu))))
 
 
-unit_layers = [layer(OTHER[1])] + [layer(colour) for _, colour, _ in UNITS]
+# Later layers are drawn over earlier ones.
+other_layer = layer(other[1])
+unit_layers = [layer(colour) for _, colour in groups]
+clock_layer = layer(CLOCK[1])
 for name, index in colour_of.items():
-    target = unit_layers[0] if index == len(UNITS) else unit_layers[index + 1]
+    target = other_layer if index == other_index else clock_layer if index == clock_index else unit_layers[index]
     top.shapes(target).insert(cells[name][1])
 
 # SRAMs with their instance names
 sram_layer = layer(SRAM_FILL)
 outline_layer = layer(OUTLINE)
+core_layer = layer(CORE)
 text_layer = layer(TEXT)
 die_box = kdb.DBox(*die)
 outline(outline_layer, die_box, 2.0)
+if core:
+    outline(core_layer, core, 2.0)
 srams = 0
 for name, (master, box) in cells.items():
     if not SRAM.match(master):
@@ -281,6 +381,19 @@ for name, box in fences:
     outline(fence_layer, box, 4.0)
     write(text_layer, name.replace("_", " "), box.right - 300.0, box.center().y - 14.0, 28.0)
 
+# Clock trunks, longest first, over a white edge so that they stand out
+# from any unit colour
+halo_layer = layer(0xffffff)
+trunk_entries = []
+lengths = {name: sum(kdb.DPath(points, 0).length() for points in paths) for name, paths in trunks.items()}
+for colour, name in zip(TRUNK_COLOURS, sorted(trunks, key=lengths.get, reverse=True)):
+    trunk_layer = layer(colour)
+    for points in trunks[name]:
+        top.shapes(halo_layer).insert(kdb.DPath(points, 14.0, 7.0, 7.0))
+        top.shapes(trunk_layer).insert(kdb.DPath(points, 8.0, 4.0, 4.0))
+    trunk_entries.append((f"{name} trunk", trunk_layer))
+    print(f"{name} trunk: {len(trunks[name])} wires, {lengths[name]:.0f} um")
+
 # Timing path as a line through its cells
 path_layer = layer(PATH)
 on_path = []
@@ -297,9 +410,15 @@ if arguments.path:
     outline(path_layer, kdb.DBox(end.x - 20.0, end.y - 20.0, end.x + 20.0, end.y + 20.0), 7.0)
 
 # Legend below the die, three columns
-entries = [(label, unit_layers[index + 1]) for index, (label, _, _) in enumerate(UNITS)]
-entries.append((OTHER[0], unit_layers[0]))
+order = range(len(groups))
+if arguments.units == "top":
+    order = sorted(order, key=lambda index: -counts[index])
+entries = [(groups[index][0], unit_layers[index]) for index in order]
+entries.append((other[0], other_layer))
+if arguments.clock_cells:
+    entries.append((CLOCK[0], clock_layer))
 entries.append(("SRAM", sram_layer))
+entries.extend(trunk_entries)
 if on_path:
     entries.append(("Worst path, end hollow", path_layer))
 column_width = die_box.width() / 3.0

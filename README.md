@@ -12,18 +12,22 @@ routed database. Release 1.2 has release 1.1's function and signs off on
 the kit's current standard-cell Liberty, as a timing ECO on release 1.1's
 routed database.
 
-![Placed acic by unit](runs/acic_placement.png)
+![Final layout of release 1.2 by unit](runs/acic_layout_units_1_2.png)
 
-The picture shows the placement of R15, drawn from its database by
-`scripts/placement_picture.py` with the cells coloured by unit: the burst
-SRAM stack on the west with its three channel fences, the coefficient
-SRAM on the north edge, the survivor SRAM on the south edge, and the
-register file and ACS lanes in their region at the centre of the logic
-area. R24 and R26 rebuilt the same placement to the figure (-0.451 ns,
-TNS -20.654 ns at placement), and R32 rebuilt release 1.0's final
-database to the byte. The routed layout of release 1.1 (R26) is
-`runs/acic_layout.png`, and that of release 1.2 (E35 of R32)
-`runs/acic_layout_1_2.png`, drawn by `scripts/layout_picture.py`.
+The picture shows the final layout of release 1.2, the signed-off
+release, drawn by `scripts/placement_picture.py` from the database of
+build R32 at commit 1711c4c. Standard cells are coloured by top-level
+unit, and synthesized gates take the unit of their nearest named
+neighbour. The eight SRAM macros are outlined and named, and the routed
+trunks of `clk` (red) and `cfg_clk` (black) run from the clock pins at the
+south-west corner. No signal wiring is drawn. The burst SRAM stack lies
+on the west with its three channels between the pairs, the coefficient
+SRAM on the north edge and the survivor SRAM on the south edge.
+
+Release 2.0, which implements release 1.2's function again with a clock
+tree planned for power (specification, section 9.1), is being built; it
+is not signed off, and release 1.2 stays the signed-off release for the
+chip top. Run records R27 and R28 give the tree's measurement and trials.
 
 ## Targets and results
 
