@@ -49,7 +49,7 @@ define run_openroad
 endef
 
 .PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
-        ci test-model bench early cases views own-checks check-layout check-current-density signoff signoff-1.0-1.1 \
+        ci test-model bench early cases views own-checks check-layout check-current-density signoff signoff-1.0-1.1 signoff-1.2 \
         eco-bench-ci rel12-bench-ci arith lanes proofs proofs-ci
 
 # ---------------------------------------------------------------------------
@@ -431,7 +431,7 @@ rel20-bench-ci: $(REL20_DIR)/source.done
 # ---------------------------------------------------------------------------
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS  = 8
-# Two sign-off runs go side by side in make signoff
+# Two sign-off runs go side by side in make signoff-1.0-1.1
 SIGNOFF_RUN_JOBS = 6
 
 test-model:
@@ -570,38 +570,79 @@ check-layout: $(FINAL_DB)
 	$(call check_layout,$(BUILD_DIR),$(BUILD_DIR)/1_floorplan.odb)
 
 # ---------------------------------------------------------------------------
-# Sign-off: the whole design from a clean checkout, then every check
+# Sign-off: release 2.0 from a clean checkout, then every check
 # ---------------------------------------------------------------------------
-# All three releases are built. Releases 1.0 and 1.1 are compared to the
-# byte with the files of their release build R26 (views/release_1_0.sha256,
-# views/release_1_1/release.sha256), whose sign-off runs S24 and S25 timed
-# the cells on the flow platform's copy of the Liberty. Release 1.2 is
-# signed off in full on the kit's Liberty with the release bars, so that
-# nothing may be open, and with its own checks beside the sign-off
-# command. The frozen exceptions are written anew from the
-# build's change reports and must equal the committed ones that the
-# sign-off reads. Only equal files, SIGNOFF PASS and every own check
-# passing end without an error.
+# Release 2.0 is built beside releases 1.0 to 1.2, whose final database of
+# release 1.2 is the start of release 2.0's frozen pins and outline. It is
+# signed off in full with the release bars, so that nothing may be open,
+# and with its own checks beside the sign-off command. Only SIGNOFF PASS
+# and every own check passing end without an error.
+REL20_SIGNOFF_LOG := $(REL20_DIR)/logs/signoff.log
+REL20_OWN_LOG     := $(REL20_DIR)/logs/own_checks.log
+SIGNOFF_REL20_JOBS = 12
+
+.PHONY: rel20-views check-layout-rel20 check-current-density-rel20 releases rel20-built
+
+rel20-built: rel20-final
+	$(REL20_MAKE) views
+
+rel20-views: rel20-built
+
+check-layout-rel20: rel20-final
+	$(call check_layout,$(REL20_DIR),$(REL20_DIR)/1_floorplan.odb)
+
+check-current-density-rel20: rel20-final
+	$(call check_current_density,$(REL20_DIR),$(DESIGN)_rel20)
+
+signoff:
+	$(MAKE) --no-print-directory -j2 rel20-built $(REL12_DIR)/6_final.odb
+	@status=0; \
+	$(SIGNOFF) run signoff/acic_rel20.toml --release -j $(SIGNOFF_REL20_JOBS) > $(REL20_SIGNOFF_LOG) 2>&1 & rel20=$$!; \
+	$(MAKE) check-layout-rel20 STACK_DRC_THREADS=2 > $(REL20_OWN_LOG) 2>&1 & own=$$!; \
+	wait $$rel20; \
+	cat $(REL20_SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(REL20_SIGNOFF_LOG) || { echo "make signoff: release 2.0's verdict is not SIGNOFF PASS"; status=1; }; \
+	$(MAKE) check-current-density-rel20 || status=1; \
+	wait $$own || status=1; \
+	echo "own checks, release 2.0"; cat $(REL20_OWN_LOG); \
+	exit $$status
+
+# ---------------------------------------------------------------------------
+# Releases 1.0 to 1.2 rebuilt and compared to the byte
+# ---------------------------------------------------------------------------
+# Each release's final database, netlist, DEF, scan chains and views are
+# compared with the files of its release build (R26 for releases 1.0 and
+# 1.1, R32 for release 1.2): views/release_1_0.sha256 and the release.sha256
+# of views/release_1_1 and views/release_1_2. Release 1.2's frozen
+# exceptions are written again from the build's change reports and must
+# equal the committed ones that its sign-off reads.
+releases: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views $(REL12_DIR)/6_final.odb rel12-views
+	@status=0; \
+	scripts/release_hashes.sh check $(BUILD_DIR) views/release_1_0.sha256 || { echo "make releases: release 1.0 differs from its release build"; status=1; }; \
+	scripts/release_hashes.sh check $(ECO_DIR) views/release_1_1/release.sha256 || { echo "make releases: release 1.1 differs from its release build"; status=1; }; \
+	scripts/release_hashes.sh check $(REL12_DIR) views/release_1_2/release.sha256 || { echo "make releases: release 1.2 differs from its release build"; status=1; }; \
+	$(call write_frozen,$(REL12_DIR)/frozen.toml) || { echo "make releases: release 1.2's frozen exceptions could not be written"; status=1; }; \
+	if cmp -s $(REL12_DIR)/frozen.toml signoff/acic_rel12_frozen.toml; then \
+	    echo "make releases: this build's frozen exceptions equal signoff/acic_rel12_frozen.toml"; \
+	else \
+	    echo "make releases: this build's frozen exceptions ($(REL12_DIR)/frozen.toml) differ from signoff/acic_rel12_frozen.toml:"; \
+	    diff signoff/acic_rel12_frozen.toml $(REL12_DIR)/frozen.toml | head -n 40; status=1; \
+	fi; \
+	exit $$status
+
+# Release 1.2's sign-off on its own configuration, with its own checks, as
+# S33 ran it
 REL12_SIGNOFF_LOG := $(REL12_DIR)/logs/signoff.log
 REL12_OWN_LOG     := $(REL12_DIR)/logs/own_checks.log
 SIGNOFF_REL12_JOBS = 12
 
-signoff: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views $(REL12_DIR)/6_final.odb rel12-views
+signoff-1.2: $(REL12_DIR)/6_final.odb rel12-views
 	@status=0; \
-	scripts/release_hashes.sh check $(BUILD_DIR) views/release_1_0.sha256 || { echo "make signoff: release 1.0 differs from its release build"; status=1; }; \
-	scripts/release_hashes.sh check $(ECO_DIR) views/release_1_1/release.sha256 || { echo "make signoff: release 1.1 differs from its release build"; status=1; }; \
-	$(call write_frozen,$(REL12_DIR)/frozen.toml) || { echo "make signoff: release 1.2's frozen exceptions could not be written"; status=1; }; \
-	if cmp -s $(REL12_DIR)/frozen.toml signoff/acic_rel12_frozen.toml; then \
-	    echo "make signoff: this build's frozen exceptions equal signoff/acic_rel12_frozen.toml"; \
-	else \
-	    echo "make signoff: this build's frozen exceptions ($(REL12_DIR)/frozen.toml) differ from signoff/acic_rel12_frozen.toml:"; \
-	    diff signoff/acic_rel12_frozen.toml $(REL12_DIR)/frozen.toml | head -n 40; status=1; \
-	fi; \
 	$(SIGNOFF) run signoff/acic_rel12.toml --release -j $(SIGNOFF_REL12_JOBS) > $(REL12_SIGNOFF_LOG) 2>&1 & rel12=$$!; \
 	$(MAKE) check-layout-rel12 STACK_DRC_THREADS=2 > $(REL12_OWN_LOG) 2>&1 & own=$$!; \
 	wait $$rel12; \
 	cat $(REL12_SIGNOFF_LOG); \
-	grep -q '^SIGNOFF PASS' $(REL12_SIGNOFF_LOG) || { echo "make signoff: release 1.2's verdict is not SIGNOFF PASS"; status=1; }; \
+	grep -q '^SIGNOFF PASS' $(REL12_SIGNOFF_LOG) || { echo "make signoff-1.2: release 1.2's verdict is not SIGNOFF PASS"; status=1; }; \
 	$(MAKE) check-current-density-rel12 || status=1; \
 	wait $$own || status=1; \
 	echo "own checks, release 1.2"; cat $(REL12_OWN_LOG); \
@@ -633,7 +674,7 @@ signoff-1.0-1.1: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	exit $$status
 
 # The frozen-layout exceptions of release 1.2 from its ECO's change
-# reports, written into its sign-off configuration's include. make signoff
+# reports, written into its sign-off configuration's include. make releases
 # writes them into the build folder and fails unless they equal the
 # committed ones, so that the sign-off reads the exceptions of the build
 # that it judges.

@@ -577,6 +577,9 @@ they were.
                            ``sg13g2_dlygate4sd1_1`` (0.27 ns) and ``sg13g2_buf_2``
                            (0.13 ns), largest first, and each pass is legalized before
                            the arrivals are read again.
+   Placement               Every cell that drives a clock net is fixed once the tree is
+                           balanced, so that the legalization after timing repair cannot
+                           push the small leaf buffers aside.
    SRAM clock lead         Unchanged: buffers of 0.15 ns beside the pin until it leads the
                            mean of its capture flops by 0.2 ns to the nearest buffer, so by
                            up to 0.275 ns, within the 0.4 ns above.
@@ -620,8 +623,9 @@ so that mean stays within 0.1 ns of release 1.2's at every corner (2.285,
 
 The clock power expected from this plan is 11.1 mW, against 20.95 mW in
 release 1.2, from the cells' own power at the clock rate (run record R27).
-The first tree built by it read 11.3 mW in the project's own estimate,
-which gives release 1.2 21.4 mW (run record R28).
+The clock stage built by it (C22) reads 11.7 mW in the project's own
+estimate, which gives release 1.2 21.4 mW, with a skew of 0.237 ns and
+an insertion of at most 2.426 ns at the slow corner (run record R28).
 
 10. Size
 ========

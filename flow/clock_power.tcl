@@ -143,3 +143,23 @@ proc balance_for_skew {} {
   }
   size_for_slew
 }
+
+# Clock cells in place
+# Repair fills the channels with buffers, and legalization then pushed the
+# small leaf buffers behind the channels' clock gates up to 55 um, which
+# made their groups 0.3 ns late (run record R28). Every cell that drives a
+# clock net is fixed where the balance left it.
+proc hold_clock_cells {} {
+  set held 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "Clock cells held in place: $held"
+}

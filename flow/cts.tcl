@@ -839,6 +839,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_min_period
 
+if {$flow_release ne "1.0"} {
+  hold_clock_cells
+}
+
 # A tree trial stops here, ahead of repair.
 if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
   write_db $build_dir/4_cts.odb

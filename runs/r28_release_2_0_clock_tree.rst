@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===============================================================
-C12 to C19  Release 2.0's clock tree, judged at the clock stage
+C12 to C22  Release 2.0's clock tree, judged at the clock stage
 ===============================================================
 
 Release 2.0 builds release 1.2's function again with the clock tree of
@@ -105,10 +105,66 @@ insertion 2.395 ns, and inside a tap's group the spread is 0.045 ns at the
 median and 0.159 ns at most. The registers' own power reads 13.94 mW
 against 14.03 mW in C14, so the slower clock edges did not raise it.
 
-4. Not done
+4. After the review
+===================
+
+The review of the plan (design review, findings 43 to 55) changed the
+stage: clock gates are split by span whatever their size, the tap buffer
+is ``sg13g2_buf_4``, the slew sizing aims at 0.16 ns at the slow corner
+and runs until nothing changes, and again after balancing. C20 is that
+stage on P28, the placement of the corrected join rule (section 5),
+again stopped ahead of repair. C21 and C22 are the whole clock stage of
+``make rel20-global-route`` at eight threads, with timing repair.
+
+.. table:: Clock stage of the committed plan, slow corner but for slew and power
+
+   =====  ==================================================  =========  =========  =========  ========
+   Trial  Change                                              Skew ns    Max ns     Slew ps    Clock mW
+   =====  ==================================================  =========  =========  =========  ========
+   C20    Review's fixes, tree only                           0.237      2.426      102        11.70
+   C21    Whole stage, with repair                            0.577      2.765      104        11.75
+   C22    C21 with every clock cell held before repair        0.237      2.426      102        11.70
+   =====  ==================================================  =========  =========  =========  ========
+
+C21 failed the own check (``FAIL all insertion delay 2.765 ns over
+2.7 ns``). Its latest registers sat behind the channels' clock gates,
+whose two ``sg13g2_buf_2`` levels had been moved by the legalization that
+follows repair::
+
+   C20  clkbuf_0_u_burst_mem.u_burst2.u_capture_gate.u_cell_part3_clock  665760 786240
+   C21  clkbuf_0_u_burst_mem.u_burst2.u_capture_gate.u_cell_part3_clock  612480 771120
+
+Repair fills the channel fences with buffers, and the small leaf
+buffers were pushed aside by up to 55 um, each stage then taking 0.22 ns
+instead of 0.11 ns. In C22 every cell that drives a clock net (2,927) is
+fixed before repair, and the stage ends with C20's tree to the
+picosecond: skew 0.237, 0.152 and 0.150 ns at the slow, typical and fast
+corners, insertion at most 2.426 ns, every SRAM lead within 0.130 ns, and
+setup -0.55 ns (TNS -3.64 ns) and hold +0.05 ns after repair, against
+release 1.0's -0.51 ns and +0.02 ns.
+
+5. Join rule and global route
+=============================
+
+G17, the first global route of release 2.0, on C21's database with R20's
+join rule (within 30 um of a fence), ended with 7 overflows of one track
+each, all in the column at x 670 to 677 um, where the channels open::
+
+   Metal3          417048        191983           46.03%             1 /  0 /  2
+   Metal5          527668         81430           15.43%             1 /  0 /  5
+   Error: global_route.tcl, 98 global route: overflow 7 remains in 7 areas
+
+Cells over the stack that serve one channel no longer joined its group,
+so the stage's eviction moved them into that column. The rule now lets a
+cell join from within 30 um of the fence or from anywhere over the stack
+(finding 54); cells in the base and the logic area stay out. P28 is the
+placement with that rule, and G18, its global route on C21, ended with no
+overflow.
+
+6. Not done
 ===========
 
-The trials stop ahead of timing repair, so hold at the fast corner and
-the hold cells that the wider leaves need are not known from them. The
-power estimate sets every data input to one default activity; only the
-clock-gate enables come from the workload.
+Trials C12 to C20 stop ahead of timing repair. The power estimate sets
+every data input to one default activity; only the clock-gate enables
+come from the workload. The largest legalization move with the new join
+rule was not measured.

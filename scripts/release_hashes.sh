@@ -30,7 +30,7 @@ for file in "${files[@]}"; do
 done
 if [ "$mode" = write ]; then
     {
-        echo "# Written by scripts/release_hashes.sh from a released build; checked by make signoff"
+        echo "# Written by scripts/release_hashes.sh from a released build; checked by make releases"
         sha256sum "${files[@]}"
     } > "$list"
     echo "release_hashes: ${#files[@]} files of $build listed in $3"

@@ -98,15 +98,18 @@ cause, lists sorted by handles that spell memory addresses, is fixed
 (run record R26). The margin left is thin: 34 ps of setup at the slow
 corner and 41 ps of hold at the fast corner.
 
-`make signoff` builds all three releases. It compares releases 1.0 and
-1.1 to the byte with the files of their release build R26
-(`views/release_1_0.sha256`, `views/release_1_1/release.sha256`, written
-and checked by `scripts/release_hashes.sh`; the GDS and SPEF files carry
-their date and are left out), writes release 1.2's frozen exceptions
-from its change reports and fails unless they equal the committed ones,
-signs off release 1.2 in full with the release bars and runs its own
-checks. `make signoff-1.0-1.1` runs the sign-off of releases 1.0 and 1.1
-on their own configurations, as R26 did.
+`make signoff` builds release 2.0 beside releases 1.0 to 1.2 (release
+1.2's final database is the start of release 2.0's frozen pins and
+outline), signs release 2.0 off in full with the release bars and runs
+its own checks. `make releases` compares releases 1.0, 1.1 and 1.2 to the
+byte with the files of their release builds, R26 for 1.0 and 1.1 and R32
+for 1.2 (`views/release_1_0.sha256` and the `release.sha256` files of
+`views/release_1_1/` and `views/release_1_2/`, written and checked by
+`scripts/release_hashes.sh`; the GDS and SPEF files carry their date and
+are left out), and writes release 1.2's frozen exceptions from its change
+reports and fails unless they equal the committed ones.
+`make signoff-1.2` signs release 1.2 off as S33 did, and
+`make signoff-1.0-1.1` releases 1.0 and 1.1 as R26 did.
 
 ## Layout of the repository
 
@@ -121,8 +124,8 @@ on their own configurations, as R26 did.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, limits and open items |
-| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, and of release 1.2 in `views/release_1_2/`, written by `make rel12-views`; the byte lists of releases 1.0 and 1.1 |
-| `eco/` | Release 1.1's change and release 1.2's second patch, the squares' rebuild globs, and the design descriptions of both releases |
+| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, and of release 1.2 in `views/release_1_2/`, written by `make rel12-views`; the byte lists of releases 1.0 to 1.2 |
+| `eco/` | Release 1.1's change and release 1.2's second patch, the squares' rebuild globs, and the design descriptions of releases 1.1, 1.2 and 2.0 |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
 ## Tools
@@ -139,21 +142,23 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's unit tests, the sign-off command's lock, design, bench,
-coverage and mutant checks, release 1.1's and release 1.2's benches on
-their patched copies, the
-bench at two and eight lanes (`make lanes`), the two decided mutant
-proofs, the flow through placement with the floorplan and scan check, and
-the sign-off command's early run on the placed database. `make signoff`
-builds release 1.0 to GDS and its views, release 1.1's ECO on its final
-database and its views, and release 1.2's ECO on release 1.1's, as the
-section above gives. `make proofs` runs all three mutant proofs and fails, because the
+coverage and mutant checks, the benches of releases 1.1, 1.2 and 2.0 on
+their patched copies, the bench at two and eight lanes (`make lanes`), the
+two decided mutant proofs, release 2.0's flow through placement with the
+floorplan and scan check, and the sign-off command's early run on its
+placed database. `make signoff` and `make releases` are given in the
+section above. `make proofs` runs all three mutant proofs and fails, because the
 CFAR proof is undecided. The stages
 are also targets of their own (`synth`, `floorplan`, `pdn`, `place`, `cts`,
 `global-route`, `route`, `eco`, `finish`, `views`, for release 1.1
 `eco-source`, `eco-synth`, `eco-function`, `eco-final`, `eco-views`, and
 for release 1.2 `rel12-source`, `rel12-synth`, `rel12-function`,
 `rel12-timing`, `rel12-final`, `rel12-views`, and `rel12-frozen`, which
-writes the frozen exceptions from the change reports), each rerun when the
+writes the frozen exceptions from the change reports, and for release 2.0
+`rel20-source`, `rel20-synth`, `rel20-place`, `rel20-cts`,
+`rel20-global-route`, `rel20-route`, `rel20-final` and `rel20-views`, which
+run the base stages with `FLOW_RELEASE=2.0` in `build/acic_rel20`), each
+rerun when the
 content of its inputs changes. `ROUTE_SETUP_REPAIR=0`,
 `ROUTE_ALLOW_OVERFLOW=1` and `ECO_SKIP=1` leave out setup repair at global
 route, the overflow gate and the ECO for a trial, and a run that uses them
