@@ -32,6 +32,11 @@ CTS_INPUTS        = flow/cts.tcl flow/clock_power.tcl flow/channels.tcl flow/rep
 GROUTE_INPUTS     = flow/global_route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/4_cts.odb
 ROUTE_INPUTS      = flow/route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
 ECO_INPUTS        = flow/eco.tcl flow/eco_second.tcl flow/eco_steps.tcl flow/skew.tcl flow/opens.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
+# From release 2.0 on, release 1.2's timing rounds follow the ECO's two
+# rounds, on the kit's Liberty and sign-off's reading of the extraction.
+ifeq ($(FLOW_RELEASE),2.0)
+ECO_INPUTS       += flow/eco_timing.tcl flow/eco_extract.tcl
+endif
 FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco.odb
 
 # A stage's stamp holds the flow's release and the hashes of its inputs and
@@ -142,6 +147,16 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,flow/eco.tcl,eco)
 	$(call run_openroad,flow/eco_second.tcl,eco_second)
 	@cat $(BUILD_DIR)/reports/eco_timing.txt
+ifeq ($(FLOW_RELEASE),2.0)
+	mv $@ $(BUILD_DIR)/5_3_eco_base.odb
+	ECO_IN=$(BUILD_DIR)/5_3_eco_base.odb ECO_OUT=$(BUILD_DIR)/5_3_round1.odb ECO_HOLD_MARGIN=0.05 \
+	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/eco_timing_round1.log
+	ECO_IN=$(BUILD_DIR)/5_3_round1.odb ECO_OUT=$(BUILD_DIR)/5_3_round2.odb ECO_HOLD_MARGIN=0.05 \
+	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/eco_timing_round2.log
+	ECO_IN=$(BUILD_DIR)/5_3_round2.odb ECO_OUT=$@ ECO_HOLD_MARGIN=0.05 \
+	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/eco_timing_round3.log
+	@cat $(BUILD_DIR)/reports/5_3_round1.txt $(BUILD_DIR)/reports/5_3_round2.txt $(BUILD_DIR)/reports/5_3_eco.txt
+endif
 
 finish: $(BUILD_DIR)/6_final.odb
 

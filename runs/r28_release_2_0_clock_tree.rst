@@ -146,9 +146,11 @@ release 1.0's -0.51 ns and +0.02 ns.
 5. Join rule and global route
 =============================
 
-G17, the first global route of release 2.0, on C21's database with R20's
-join rule (within 30 um of a fence), ended with 7 overflows of one track
-each, all in the column at x 670 to 677 um, where the channels open::
+G17, the first global route of release 2.0, ran on P27 with R20's join
+rule (within 30 um of a fence) and the whole clock stage of C19's plan,
+whose repair ended at -0.47 ns of setup and +0.02 ns of hold. It ended
+with 7 overflows of one track each, all in the column at x 670 to 677 um,
+where the channels open::
 
    Metal3          417048        191983           46.03%             1 /  0 /  2
    Metal5          527668         81430           15.43%             1 /  0 /  5
@@ -158,8 +160,13 @@ Cells over the stack that serve one channel no longer joined its group,
 so the stage's eviction moved them into that column. The rule now lets a
 cell join from within 30 um of the fence or from anywhere over the stack
 (finding 54); cells in the base and the logic area stay out. P28 is the
-placement with that rule, and G18, its global route on C21, ended with no
-overflow.
+placement with that rule. G18, its global route on C21, ended with no
+overflow and was stopped during its repair once C21 was found to fail;
+G19 on C22 also ended with no overflow, and its repair reached
+-1.37 ns of setup (TNS -72.0 ns) and +0.04 ns of hold with global-route
+parasitics, against release 1.0's -1.11 ns (TNS -137.9 ns). Its worst
+class is the estimator (-1.35 ns, 36 endpoints), then the branch unit
+and the register file (-0.65 ns), by ``scripts/slack_classes.tcl``.
 
 6. Not done
 ===========

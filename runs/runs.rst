@@ -168,6 +168,15 @@ area reported by ``report_design_area``, SRAMs included.
    S32   4e03aab   E36, partial sign-off run, --record  Sign-off      +0.034      0          +0.041      .           .      956,762
    S33   1711c4c   R32, make signoff, --release         Sign-off      +0.034      0          +0.041      .           0      956,762
    E37   ebb61ed   Fourth round on E36, by hand         Timing ECO    +0.034      0          +0.041      .           .      .
+   M1    739a817   Release 1.2's clock cells by kind    Measurement   .           .          .           .           .      .
+   P27   eb34c78   Release 2.0, R20's join rule         Placement     -0.309      -11.3      -0.647      .           .      .
+   C19   eb34c78   Release 2.0 tree, before review      Clock tree    .           .          .           .           .      .
+   G17   eb34c78   C19's plan with repair on P27        Global route  -0.47       -2.48      +0.02       7           .      .
+   P28   421a266   Join rule over the stack             Placement     -0.309      -11.3      -0.647      .           .      .
+   C20   421a266   Review's fixes, tree only            Clock tree    .           .          .           .           .      .
+   C21   421a266   Whole clock stage                    Clock tree    -0.55       -3.68      +0.03       .           .      .
+   C22   421a266   Clock cells held before repair       Clock tree    -0.55       -3.64      +0.05       .           .      .
+   G19   421a266   Global route on C22                  Global route  -1.37       -72.0      +0.04       0           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -321,6 +330,14 @@ signoff`` in R32 at commit 1711c4c, with release 1.2's sign-off run under
 the release bars. E37 is one more timing round on E36's database, by
 hand, which changed nothing.
 
+M1 counts release 1.2's clock cells by kind with their power in S33
+(R27). P27 to G19 are release 2.0's first stages in ``build/acic_rel20``
+at eight threads, and the clock trials of R28 ran in folders of their own
+on P27 or P28. C19 and C20 stop ahead of timing repair, so they have no
+slack figures; their skew and power are in R28. P27, C19 and G17 ran the
+working state that became commit eb34c78, and P28 to G19 that of commit
+421a266. G19's slack is read with global-route parasitics.
+
 2. Records
 ==========
 
@@ -350,3 +367,5 @@ hand, which changed nothing.
 - R24, Release 1.2: dot products and the timing stage's routing (B2 to E29)
 - R25, Release 1.2: launch clocks and resizer chains (E30 to S31)
 - R26, Release 1.2: a repeatable build by ``make`` (R32 to S33)
+- R27, Release 1.2's clock tree and its power (M1)
+- R28, Release 2.0's clock tree, judged at the clock stage (C12 to G19)
