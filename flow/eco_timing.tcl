@@ -673,6 +673,13 @@ if {[info exists ::env(ECO_ADDED)]} {
     }
     utl::report "ECO timing: [dict size $own_cells] cells added by release 1.2's stages read from [llength $::env(ECO_ADDED)] reports"
 }
+# A build that is not a change of a frozen layout (release 2.0) treats
+# every cell as its own.
+if {[info exists ::env(ECO_ALL_OWN)] && $::env(ECO_ALL_OWN)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set own_cells [$inst getName] 1
+    }
+}
 legalize_touched $touched_insts
 set undone {}
 foreach inst $touched_insts {

@@ -177,6 +177,13 @@ area reported by ``report_design_area``, SRAMs included.
    C21   421a266   Whole clock stage                    Clock tree    -0.55       -3.68      +0.03       .           .      .
    C22   421a266   Clock cells held before repair       Clock tree    -0.55       -3.64      +0.05       .           .      .
    G19   421a266   Global route on C22                  Global route  -1.37       -72.0      +0.04       0           .      .
+   D5    eb34c78   Trial route of G17 and ECO rounds    Timing ECO    -0.094      -0.178     +0.051      7           0      .
+   D6    e7f5767   Release 2.0 route, antenna gate      Route         .           .          .           .           0      .
+   E38   e7f5767   ECO's two rounds on D6               Timing ECO    -0.117      -0.225     +0.046      .           .      .
+   E39   e7f5767   Release 1.2's three timing rounds    Timing ECO    -0.131      -0.266     +0.051      .           .      .
+   S34   e7f5767   F12: power, slack, clocks, size      Sign-off      -0.117      -0.225     +0.051      .           .      914,042
+   E40   e7f5767   Timing round, every cell free        Timing ECO    -0.131      -0.266     +0.051      .           .      .
+   R33   e7f5767   Release 1.0 stages, changed flow     Route         .           .          .           .           0      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -338,6 +345,16 @@ slack figures; their skew and power are in R28. P27, C19 and G17 ran the
 working state that became commit eb34c78, and P28 to G19 that of commit
 421a266. G19's slack is read with global-route parasitics.
 
+D5 to E40 form R29. D5 ran in a folder of its own at six threads with
+``ROUTE_ALLOW_OVERFLOW=1``, and its figures are its ECO's last own read.
+D6 to F12 are ``make rel20-final`` in ``build/acic_rel20`` at eight
+threads; the figures of E38 and E39 are the stages' own reads, with hold
+at the fast corner, and S34's are the sign-off command's, with power
+32.92 mW. E40 is one more timing round on F12's ECO database with
+``ECO_ALL_OWN=1``. R33 reran release 1.0's stages from placement to
+route with the changed flow; its placement, clock and routed databases
+equal release 1.0's to the byte.
+
 2. Records
 ==========
 
@@ -369,3 +386,4 @@ working state that became commit eb34c78, and P28 to G19 that of commit
 - R26, Release 1.2: a repeatable build by ``make`` (R32 to S33)
 - R27, Release 1.2's clock tree and its power (M1)
 - R28, Release 2.0's clock tree, judged at the clock stage (C12 to G19)
+- R29, Release 2.0's first routed build (D5 to S34, R33)

@@ -24,10 +24,16 @@ south-west corner. No signal wiring is drawn. The burst SRAM stack lies
 on the west with its three channels between the pairs, the coefficient
 SRAM on the north edge and the survivor SRAM on the south edge.
 
-Release 2.0, which implements release 1.2's function again with a clock
-tree planned for power (specification, section 9.1), is being built; it
-is not signed off, and release 1.2 stays the signed-off release for the
-chip top. Run records R27 and R28 give the tree's measurement and trials.
+Release 2.0 implements release 1.2's function again with a clock tree
+planned for power (specification, section 9.1). It is not signed off,
+and release 1.2 stays the signed-off release for the chip top. Its first
+routed build (run record R29, sign-off run S34 of the power, slack,
+clock, electrical and size checks) draws 32.92 mW against release 1.2's
+42.40 mW, 11.66 mW of it in the clock network against 20.95 mW, with
++0.051 ns of hold at the fast corner and 914,042 um2 of cells, but three
+estimator endpoints miss setup at the slow corner by up to 0.117 ns. Run
+records R27 to R29 give the tree's measurement, its trials and the
+build, and `runs/acic_layout_units_2_0.png` its final layout.
 
 ## Targets and results
 
