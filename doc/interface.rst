@@ -124,8 +124,8 @@ survivor memory's output buffer is needed by the next burst.
 The fill half receives accepted bursts while the other half is processed.
 After a core reset, half 0 is the fill half. When the fill half receives
 its first accepted burst, it records that burst's timeslot and the value of
-CARRIER_MASK seen at its first beat. Only accepted bursts are recorded in a
-half.
+CARRIER_MASK that decided its acceptance. Only accepted bursts are recorded
+in a half.
 
 The fill half is closed in two cases.
 
@@ -153,8 +153,9 @@ unmapped one with SLVERR and no effect, and so does a write to a read-only
 register. Writes take all four bytes, and a write with any strobe low is
 completed with SLVERR and no effect. A write of CARRIER_MASK is answered
 only after the core can see the new value, so a burst whose first beat
-comes after the response uses it. The
-register map follows.
+comes after the response uses it. A write of CARRIER_CFG is also answered
+only after the core can see the new value, so a burst whose processing
+starts after the response uses it. The register map follows.
 
 .. table:: Register map
 
@@ -172,7 +173,8 @@ register map follows.
    =================  ======  =========================================================
 
 The counters and STATUS belong to the core domain, and a core reset clears
-them.
+them. PROCESSED and DETECTED count a burst when its pass 2 ends, before its
+beats have left.
 
 .. table:: STATUS
 
@@ -197,7 +199,7 @@ them.
    ======  ===========================================================
 
 A write of a matrix set of 13 to 15 completes with SLVERR and no effect.
-Other bits read as zero.
+Other bits are ignored on writes and read as zero.
 
 The default multiplier of 2.0 keeps the false-alarm rate of the CFAR test
 moderate over all code pairs, and a false alarm costs only cycles. It can be
@@ -217,9 +219,10 @@ The coefficient SRAM is in the core domain. A window access is passed to the
 core by a request and acknowledge handshake and takes a few cycles. When the
 estimator and a window access meet on ``u_coef``, the estimator goes first
 and the access waits. The estimator reads a set only at the start of each
-pass, so the wait is bounded by 20 cycles. A write that lands on the words
-of the set that a burst in progress uses changes what that burst's later
-pass reads. Software must not write a set that a carrier points to.
+pass, so the wait is bounded by 20 cycles of ``clk``. A write that lands on
+the words of the set that a burst in progress uses changes what that
+burst's later pass reads. Software must not write a set that a carrier
+points to.
 
 5.2 Shared memories
 -------------------
@@ -256,12 +259,13 @@ pin falls, and ends at the second rising edge after the pin rises.
 
 A core reset alone (``rst_n`` low) stops processing, empties both halves,
 idles both streams and keeps the configuration registers. While the core is
-in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A coefficient
-window access that reaches the core while it is in reset, or that the core
-had not yet performed when the reset came, completes with SLVERR and no
-effect. One that the core had performed completes with OKAY. An access that
-meets the release of the reset may get either answer, and OKAY always means
-that it took effect.
+in reset, ``s_axis_tready`` and ``m_axis_tvalid`` are low. Reads of STATUS
+and the counters then complete with OKAY and return their reset values
+(STATUS 0x00000002). A coefficient window access that reaches the core
+while it is in reset, or that the core had not yet performed when the reset
+came, completes with SLVERR and no effect. One that the core had performed
+completes with OKAY. An access that meets the release of the reset may get
+either answer, and OKAY always means that it took effect.
 
 A configuration reset alone (``cfg_rst_n`` low) returns the registers to
 their defaults and holds the AXI4-Lite ready signals low. The burst in
