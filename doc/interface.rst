@@ -201,11 +201,16 @@ beats have left.
 A write of a matrix set of 13 to 15 completes with SLVERR and no effect.
 Other bits are ignored on writes and read as zero.
 
-The default multiplier of 2.0 keeps the false-alarm rate of the CFAR test
-moderate over all code pairs, and a false alarm costs only cycles. It can be
-set per carrier for its code pair. The coefficient SRAM is not initialized
-by a reset, so software loads the matrix sets and writes CARRIER_CFG before
-it sends traffic.
+At the default multiplier of 2.0 the CFAR test flags about two thirds of
+the bursts that carry noise alone (68% in run N1), because E_span sums
+three lags (block specification, section 3.3). Software therefore sets T
+for each carrier's code pair. Noise alone is flagged in about 1% of bursts
+at 12.0 (N1). The desired signal's correlation with the interferer code
+adds false alarms that depend on the pair. With the model's default
+desired channel alone they range from 0% to 100% of bursts by pair at 2.0
+and reach 20% for the worst pair at 15.94 (run N2, run record R30). The
+coefficient SRAM is not initialized by a reset, so software loads the
+matrix sets and writes CARRIER_CFG before it sends traffic.
 
 The core samples a carrier's CARRIER_CFG once, when processing of its burst
 starts, so a burst uses codes, multiplier and matrix set of one write.

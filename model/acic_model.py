@@ -66,7 +66,7 @@ BURST_WORDS   = 52
 PASS1_UPPER   = 21
 COEFFICIENTS  = 36
 
-# CARRIER_CFG reset value: codes 0 and 0, multiplier 4.0, matrix set 0
+# CARRIER_CFG reset value: codes 0 and 0, multiplier 2.0, matrix set 0
 DEFAULT_CARRIER_CONFIG = 0x00002000
 
 

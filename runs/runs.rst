@@ -184,6 +184,9 @@ area reported by ``report_design_area``, SRAMs included.
    S34   e7f5767   F12: power, slack, clocks, size      Sign-off      -0.117      -0.225     +0.051      .           .      914,042
    E40   e7f5767   Timing round, every cell free        Timing ECO    -0.131      -0.266     +0.051      .           .      .
    R33   e7f5767   Release 1.0 stages, changed flow     Route         .           .          .           .           0      .
+   N1    af87bf5   CFAR, noise alone, 56 code pairs     Model         .           .          .           .           .      .
+   N2    af87bf5   CFAR, desired alone, 56 code pairs   Model         .           .          .           .           .      .
+   N3    af87bf5   CFAR, desired alone, whole bursts    Model         .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -355,6 +358,10 @@ at the fast corner, and S34's are the sign-off command's, with power
 route with the changed flow; its placement, clock and routed databases
 equal release 1.0's to the byte.
 
+N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
+model, whose output is ``runs/cfar_false_alarm.txt`` (run record R30). They
+measure the CFAR test's false alarms and have no layout figures.
+
 2. Records
 ==========
 
@@ -387,3 +394,4 @@ equal release 1.0's to the byte.
 - R27, Release 1.2's clock tree and its power (M1)
 - R28, Release 2.0's clock tree, judged at the clock stage (C12 to G19)
 - R29, Release 2.0's first routed build (D5 to S34, R33)
+- R30, CFAR false alarms at the reset multiplier (N1 to N3)
