@@ -611,10 +611,23 @@ the clock skew at the fast corner is 0.032 ns at the 90th percentile and
 Paths between taps, such as the burst channels to the read data register,
 may see the whole skew of about 0.2 ns and are repaired with delay cells.
 The SRAM inputs keep their budget of one delay cell a pin (section 7).
-Every repair aims 0.05 ns above hold and 0.06 ns above setup, so that the
-sign-off margins stay at least those of release 1.2. The hold cells must
-stay under the specification's 8% of the cell area, where release 1.2
-used 1.32%.
+Each repair of release 2.0 aims at the slack given in the table below, so
+that the sign-off margins stay at least those of release 1.2. The setup
+aims of placement, the clock stage and global route are those of every
+release. The hold cells must stay under the specification's 8% of the
+cell area, where release 1.2 used 1.32%.
+
+.. table:: Slack aimed at by the repairs of release 2.0
+
+   ==========================================  ==========  ============
+   Repair                                      Setup ns    Hold ns
+   ==========================================  ==========  ============
+   Placement, ideal clocks                     0.10        Not repaired
+   Clock stage, both setup repairs and hold    0.05        0.05
+   Global route, setup by sizing alone         0.05        0.05
+   ECO, two rounds                             0.06        0.05
+   Release 1.2's timing rounds, three          0.06        0.05
+   ==========================================  ==========  ============
 
 The chip top balances the block against its neighbours with the mean
 clock arrival at its registers. Release 2.0 is a drop-in for release 1.2,
