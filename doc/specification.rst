@@ -309,8 +309,9 @@ budget of one burst at four lanes follows.
 
 The bound is 3,000 cycles a burst and 36,000 cycles for a timeslot of 12
 bursts. A timeslot lasts 577 us, or 79,000 cycles. At two lanes the two
-trellis passes alone take 2,400 cycles. The workload run at ``LANES`` = 2
-measured 3,278 cycles a burst and 35,361 a timeslot, so two lanes miss the
+trellis passes alone take 2,400 cycles. At ``LANES`` = 2 the workload run
+of release 1.2 takes 3,284 cycles a burst and 35,429 a timeslot (lane run
+L8, AMCHUR-ACIC verification notes, section 2), so two lanes miss the
 burst bound and four are used.
 
 The workload run of the testbench prints ``FIGURE burst_cycles N``, the

@@ -66,20 +66,24 @@ to 3,000 cycles, which two lanes miss by design (block specification,
 section 5), so at two lanes the six runs that measure bursts are expected
 to fail on that bound. The script accepts such a run only when every
 failure that it prints is a burst-bound failure, and it fails when an
-expected miss passes. The runs below were made at commit 8fd29ae with
-four threads. Their times are the build and then the nine runs together.
+expected miss passes. L1 to L6 were made at commit 8fd29ae with four
+threads, and L8 to L10 at commit 6a38300 with four build threads on two
+cores. Their times are the build and then the nine runs together.
 
 .. table:: Bench runs at other lane counts
 
    ===  =====  ===================  ==============================================  ============  ===============  ==========
    Run  LANES  RTL                  Result                                          burst_cycles  timeslot_cycles  Seconds
    ===  =====  ===================  ==============================================  ============  ===============  ==========
-   L1   4      Release              9 pass                                          2,094         22,339           38 + 8
-   L2   2      Release              3 pass, 6 expected misses on the burst bound    3,284         35,429           15 + 9
-   L3   8      Release              9 pass                                          1,500         15,805           156 + 6
+   L1   4      Release 1.0          9 pass                                          2,094         22,339           38 + 8
+   L2   2      Release 1.0          3 pass, 6 expected misses on the burst bound    3,284         35,429           15 + 9
+   L3   8      Release 1.0          9 pass                                          1,500         15,805           156 + 6
    L4   8      Branch word late     9 fail on the first output beat                 1,500         15,805           154 + 6
    L5   4      Branch word late     9 pass                                          2,094         22,339           28 + 7
    L6   2      Branch word late     As L2                                           3,284         35,429           14 + 7
+   L8   2      Release 1.2          As L2                                           3,284         35,429           27 + 7
+   L9   2      Release 1.0          As L2                                           3,284         35,429           28 + 7
+   L10  8      Release 1.2          9 pass                                          1,500         15,805           185 + 6
    ===  =====  ===================  ==============================================  ============  ===============  ==========
 
 L1 gives the figures of the sign-off command's bench check. The late
@@ -92,6 +96,14 @@ four and two lanes pass as on the release, so run L3 is the check that
 holds the eight-lane margin. A patch that inverted bit 0 of every decision
 word, applied in the same way, made the two-lane script fail in all nine
 runs, the six expected misses included (run L7).
+
+``make lanes`` runs the script on ``rtl/``, which is release 1.0's RTL.
+The script patches only its copy of the RTL, while release 1.2's patches
+(``eco/weak_count.patch`` and ``eco/branch_depth.patch``) also change the
+testbench and the expected beats. L8 and L10 therefore ran the script by
+hand in a copy of the checkout to which both patches had been applied.
+The workload log of L8 equals that of L9 except for file paths and run
+times, so the patches leave the cycle counts at two lanes as they were.
 
 3. Coverage and mutants
 =======================

@@ -54,7 +54,7 @@ release 1.2 on the kit's, revision 0.1.4.
 | Bit-exact against the model | all runs | 9 of 9 runs pass | S33 |
 | Line and branch coverage | 90% | 99.76% and 99.33% | S33 |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 19 of 20 | S33 |
-| Lanes | 2 to 8, lowest that meets the bounds | 4; at two lanes the burst takes 3,284 cycles, at eight 1,500 | R01, lane runs L2 and L3 |
+| Lanes | 2 to 8, lowest that meets the bounds | 4; at two lanes the burst takes 3,284 cycles, at eight 1,500 | lane runs L8 and L10 |
 | Standard cells | planned about 31,000 as placed | 38,703 synthesized (38,683 without buffers and ties); 51,254 placed in the final database | S33 |
 | Size of the change | goals 5,777 added, 192 moved, 12,259 nets rerouted | 4,083 added, 4,416 removed, 143 resized, 95 moved, 9,981 nets rerouted | S33 |
 | Outline | 3:2, frozen 2007.36 x 1338.12 um | 2007.36 x 1338.12 um, core 1984.32 x 1315.44 um | S33 |
