@@ -232,7 +232,7 @@ def test_regeneration_removes_the_interferer():
     assert cleaned[148:] == burst["samples"][148:]
 
 
-# Multiplier 0x20 (2.0), the proposed default. Codes (2, 0) give 8 E_span / E_ref
+# Multiplier 0x20 (2.0), the reset value. Codes (2, 0) give 8 E_span / E_ref
 # of 0.2 to 0.4 without the interferer and above 7 with it 3 dB down, so the
 # test has margin on both sides of 2.0.
 CFAR_MULTIPLIER = 0x20
