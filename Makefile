@@ -33,10 +33,9 @@ GROUTE_INPUTS     = flow/global_route.tcl flow/channels.tcl flow/antennas.tcl $(
 ROUTE_INPUTS      = flow/route.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_1_global_route.odb
 ECO_INPUTS        = flow/eco.tcl flow/eco_second.tcl flow/eco_steps.tcl flow/skew.tcl flow/opens.tcl flow/extract.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_route.odb
 # From release 2.0 on, release 1.2's timing rounds follow the ECO's two
-# rounds, on the kit's Liberty and sign-off's reading of the extraction.
-ifeq ($(FLOW_RELEASE),2.0)
-ECO_INPUTS       += flow/eco_timing.tcl flow/eco_extract.tcl
-endif
+# rounds as a stage of their own, on the kit's Liberty and sign-off's
+# reading of the extraction.
+ECO_TIMING_INPUTS = flow/eco_timing.tcl flow/eco_extract.tcl flow/skew.tcl flow/channels.tcl flow/antennas.tcl $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco_base.odb
 FINISH_INPUTS     = flow/finish.tcl flow/stream.py $(SETTINGS) constraints/acic_func.sdc $(BUILD_DIR)/5_3_eco.odb
 
 # A stage's stamp holds the flow's release and the hashes of its inputs and
@@ -139,16 +138,29 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha
 # Timing ECO on the routed database, against its own extraction
 eco: $(BUILD_DIR)/5_3_eco.odb
 
+# Each round runs in a session of its own (see flow/eco_steps.tcl).
+ifneq ($(FLOW_RELEASE),2.0)
 $(STAMPS)/eco.sha: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 
-# Each round runs in a session of its own (see flow/eco_steps.tcl).
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	$(call run_openroad,flow/eco.tcl,eco)
 	$(call run_openroad,flow/eco_second.tcl,eco_second)
 	@cat $(BUILD_DIR)/reports/eco_timing.txt
-ifeq ($(FLOW_RELEASE),2.0)
-	mv $@ $(BUILD_DIR)/5_3_eco_base.odb
+else
+$(STAMPS)/eco_base.sha: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+
+$(BUILD_DIR)/5_3_eco_base.odb: $(STAMPS)/eco_base.sha
+	$(call run_openroad,flow/eco.tcl,eco)
+	$(call run_openroad,flow/eco_second.tcl,eco_second)
+	@cat $(BUILD_DIR)/reports/eco_timing.txt
+	mv $(BUILD_DIR)/5_3_eco.odb $@
+
+$(STAMPS)/eco.sha: $(BUILD_DIR)/5_3_eco_base.odb FORCE
+	$(call stamp,$(ECO_TIMING_INPUTS))
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	ECO_IN=$(BUILD_DIR)/5_3_eco_base.odb ECO_OUT=$(BUILD_DIR)/5_3_round1.odb ECO_HOLD_MARGIN=0.05 \
 	    $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(LOGS)/eco_timing_round1.log
 	ECO_IN=$(BUILD_DIR)/5_3_round1.odb ECO_OUT=$(BUILD_DIR)/5_3_round2.odb ECO_HOLD_MARGIN=0.05 \

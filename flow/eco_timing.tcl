@@ -241,7 +241,10 @@ foreach inst [$block getInsts] {
     dict set clock_before [$inst getName] 1
 }
 lassign [path_slacks slow max] setup_before tns_before
-set clock_buffers [delay_capture_clocks -margin $setup_margin]
+# Release 2.0 delays capture clocks up to the setup margin, since its
+# goals ask for setup slack at sign-off, not only for none missing.
+set capture_aim [expr {$flow_release eq "1.0" ? 0.0 : $setup_margin}]
+set clock_buffers [delay_capture_clocks -margin $setup_margin -aim $capture_aim]
 lassign [path_slacks slow max] setup_after tns_after
 
 # The step judges each register on its own endpoint. Where it leaves the
@@ -523,6 +526,271 @@ proc advance_launch_clocks {setup_margin hold_margin} {
     return $advanced
 }
 
+# ---------------------------------------------------------------------------
+# Clock: balance delays above launching registers, release 2.0
+# ---------------------------------------------------------------------------
+# Release 2.0's clock stage delays every gated group up to the latest
+# group's arrival (flow/clock_power.tcl), and the ancestors of its leaves
+# are small buffers that the launch step below does not load. A register
+# that launches a path that still misses therefore gives up the balance
+# delay cell nearest above it: the cell's loads move to its input net and
+# the cell goes. The change is kept only where the register's launched
+# paths gain, the worst and total setup at the slow corner do not lose,
+# and every register below the cell stays at or above the earliest latency
+# and keeps its own inputs' setup margin. The paths that these registers
+# launch may fall under the hold margin, but not under zero, and only at
+# ends with room for the hold step's delay cell. Below the estimator's
+# operand gate they end at the part tags, with 6 ns of setup.
+set hold_room 0.3
+set bypassed {}
+set bypassed_nets {}
+
+proc clock_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        return [$inst findITerm X]
+    }
+    if {[string match *lgcp* $master]} {
+        return [$inst findITerm GCLK]
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        return [$inst findITerm A]
+    }
+    if {[string match *lgcp* $master]} {
+        return [$inst findITerm CLK]
+    }
+    return ""
+}
+
+# Registers and macros below a clock net
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [clock_output $inst]
+        if {$output eq ""} {
+            lappend sinks [list [$inst getName] [[$iterm getMTerm] getName]]
+        } elseif {[$output getNet] ne "NULL"} {
+            lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+    }
+    return $sinks
+}
+
+proc failing_starts {setup_margin} {
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 16 \
+                      -unique_paths_to_endpoint -slack_max [expr {$setup_margin - 1e-4}]] {
+        set start [get_full_name [get_property $path startpoint]]
+        set cut [string last / $start]
+        if {$cut < 0} continue
+        lappend starts [string range $start 0 [expr {$cut - 1}]]
+    }
+    return [lsort -unique $starts]
+}
+
+# The state of the registers below a clock cell before a change
+proc clock_change_start {inst_name sinks} {
+    set before [dict create]
+    foreach sink $sinks {
+        dict set before [lindex $sink 0] [launch_slacks [lindex $sink 0]]
+    }
+    lassign [path_slacks slow max] setup tns
+    return [list $before [lindex [launch_slacks $inst_name] 0] $setup $tns]
+}
+
+# Why a change of the clock above a launching register is refused, or
+# nothing where it is kept
+proc clock_change_refused {inst_name sinks start earliest source setup_margin hold_margin} {
+    lassign $start before start_before setup_before tns_before
+    foreach sink $sinks {
+        lassign $sink sink pin
+        set latency [expr {[get_property [get_pins $sink/$pin] arrival_max_rise] - $source}]
+        if {$latency < $earliest} {
+            return [format "%s at %.3f ns, under %.3f ns" $sink $latency $earliest]
+        }
+        set inputs_was [lindex [dict get $before $sink] 1]
+        set inputs [lindex [launch_slacks $sink] 1]
+        if {$inputs < min($inputs_was, $setup_margin)} {
+            return [format "%s inputs %.4f ns" $sink $inputs]
+        }
+    }
+    set outputs {}
+    foreach sink $sinks {
+        lappend outputs {*}[get_pins -of_objects [get_cells [lindex $sink 0]] -filter "direction == output"]
+    }
+    set short {}
+    foreach path [find_timing_paths -path_delay min -corner fast -through $outputs -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-4}]] {
+        lappend short [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    foreach entry $short {
+        lassign $entry hold end
+        set room [get_property [get_pins $end] slack_max]
+        if {$hold < 0.0 || $room < $setup_margin + $::hold_room} {
+            return [format "hold %.4f ns at %s with %.4f ns of setup" $hold $end $room]
+        }
+    }
+    set start_after [lindex [launch_slacks $inst_name] 0]
+    lassign [path_slacks slow max] setup_after tns_after
+    if {$start_after <= $start_before + 0.001 || $setup_after < $setup_before - 1e-4 || $tns_after < $tns_before - 1e-4} {
+        return [format "launched setup %.4f to %.4f ns, worst %.4f to %.4f ns, total %.4f to %.4f ns" \
+            $start_before $start_after $setup_before $setup_after $tns_before $tns_after]
+    }
+    return ""
+}
+
+# Clock cells above a register, nearest first, through buffers, delay
+# cells and clock gates
+proc clock_ancestors {inst} {
+    set cells {}
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 16} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set above [$driver getInst]
+        set input [clock_input $above]
+        if {$input eq "" || [$input getNet] eq "NULL"} break
+        lappend cells $above
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# The earliest latency allowed keeps the skew 20 ps inside its limit. A
+# change of size keeps the extraction, and a removed balance cell leaves
+# its sinks on the wire of its input net, which only adds delay.
+set launch_skew_guard 0.02
+
+proc launch_context {} {
+    set latencies [clock_latencies]
+    set values    [lsort -real [dict values $latencies]]
+    return [list [expr {[lindex $values end] - $::skew_max_skew + $::launch_skew_guard}] \
+                 [get_property [sta::find_pin clk] arrival_max_rise]]
+}
+
+proc bypass_balance_delays {setup_margin hold_margin} {
+    lassign [launch_context] earliest source
+    set tried {}
+    set count 0
+    foreach inst_name [failing_starts $setup_margin] {
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+
+        set cell ""
+        foreach above [clock_ancestors $inst] {
+            if {[string match clock_delay_buffer_* [$above getName]]} {
+                set cell $above
+                break
+            }
+        }
+        if {$cell eq "" || [$cell getName] in $tried} continue
+        lappend tried [$cell getName]
+
+        set input_net  [[$cell findITerm A] getNet]
+        set output_net [[$cell findITerm X] getNet]
+        set sinks [clock_sinks $output_net]
+
+        # A trial that the latency bound refuses is not made: a net whose
+        # pins change loses its extraction for the rest of the round.
+        set delay [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] -
+                         [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+        set earliest_sink 1e9
+        foreach sink $sinks {
+            lassign $sink sink pin
+            set latency [expr {[get_property [get_pins $sink/$pin] arrival_max_rise] - $source}]
+            set earliest_sink [expr {min($earliest_sink, $latency)}]
+        }
+        if {$earliest_sink - $delay < $earliest} {
+            utl::report [format "ECO timing: balance cell %s above %s kept, its sinks would start at %.3f ns, under %.3f ns" \
+                [$cell getName] $inst_name [expr {$earliest_sink - $delay}] $earliest]
+            continue
+        }
+        set start [clock_change_start $inst_name $sinks]
+
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                $iterm disconnect
+                $iterm connect $input_net
+            }
+        }
+        set reason [clock_change_refused $inst_name $sinks $start $earliest $source $setup_margin $hold_margin]
+        if {$reason ne ""} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $output_net
+            }
+            utl::report "ECO timing: balance cell [$cell getName] above $inst_name kept, $reason"
+            continue
+        }
+        utl::report [format "ECO timing: balance cell %s (%s) above %s taken out for %d sinks, launched setup %.4f to %.4f ns" \
+            [$cell getName] [[$cell getMaster] getName] $inst_name [llength $sinks] [lindex $start 1] \
+            [lindex [launch_slacks $inst_name] 0]]
+        lappend ::bypassed [$cell getName]
+        lappend ::bypassed_nets $input_net
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output_net
+        incr count
+    }
+    return $count
+}
+
+# Where no balance cell can go, the buffers above a launching register
+# are sized up one step at a time, nearest first, within the same bounds.
+# A change of size keeps the extraction of every net.
+proc size_launch_clocks {setup_margin hold_margin} {
+    lassign [launch_context] earliest source
+    set count 0
+    foreach inst_name [failing_starts $setup_margin] {
+        set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+        if {[$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+        foreach cell [clock_ancestors $inst] {
+            set master [[$cell getMaster] getName]
+            if {![string match sg13g2_buf_* $master]} continue
+            set sinks [clock_sinks [[$cell findITerm X] getNet]]
+            while {[set bigger [stronger $master]] ne ""} {
+                set start [clock_change_start $inst_name $sinks]
+                replace_cell [$cell getName] $bigger
+                set reason [clock_change_refused $inst_name $sinks $start $earliest $source $setup_margin $hold_margin]
+                if {$reason ne ""} {
+                    replace_cell [$cell getName] $master
+                    utl::report "ECO timing: clock buffer [$cell getName] above $inst_name stays $master, $reason"
+                    break
+                }
+                utl::report [format "ECO timing: clock buffer %s above %s from %s to %s, launched setup %.4f to %.4f ns" \
+                    [$cell getName] $inst_name $master $bigger [lindex $start 1] [lindex [launch_slacks $inst_name] 0]]
+                lappend ::sized_clock [$cell getName]
+                # Held since the clock stage, it must move to find room
+                if {[$cell getPlacementStatus] eq "FIRM"} {
+                    $cell setPlacementStatus PLACED
+                }
+                set master $bigger
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+set sized_clock {}
+if {$flow_release ne "1.0"} {
+    for {set pass 0} {$pass < 3} {incr pass} {
+        if {![bypass_balance_delays $setup_margin $hold_margin]} break
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        if {![size_launch_clocks $setup_margin $hold_margin]} break
+    }
+    report_round balance
+}
+
 lassign [path_slacks slow max] setup_before tns_before
 set launch_registers 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -741,6 +1009,10 @@ foreach entry $launch_made {
     set net [lindex $entry 1]
     dict set touched_nets [$net getName] $net
 }
+# A clock net that took a balance cell's loads
+foreach net $bypassed_nets {
+    dict set touched_nets [$net getName] $net
+}
 foreach net [dict values $touched_nets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -779,6 +1051,17 @@ puts $file "clock buffers $clock_buffers"
 puts $file "launched [llength $launch_made]"
 foreach entry $launch_made {
     puts $file "  [lindex $entry 0] [[lindex $entry 1] getName]"
+}
+if {$flow_release ne "1.0"} {
+    puts $file "balance cells taken out [llength $bypassed]"
+    foreach name $bypassed {
+        puts $file "  $name"
+    }
+    set sized_clock [lsort -unique $sized_clock]
+    puts $file "clock buffers sized [llength $sized_clock]"
+    foreach name $sized_clock {
+        puts $file "  $name [dict get $start_masters $name] [[[$block findInst $name] getMaster] getName]"
+    }
 }
 puts $file "hold inputs [llength $delayed]"
 puts $file "nets [dict size $touched_nets]"

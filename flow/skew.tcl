@@ -23,9 +23,10 @@ proc clock_latencies {} {
 # the next goes in, and one that would break a bound is taken out again.
 # The scan data pin is left out of the hold bound, because the hold repair
 # that follows buffers the short path from the previous register of the
-# chain on its own.
+# chain on its own. With -aim, a register is delayed until its setup
+# reaches that slack rather than zero.
 proc delay_capture_clocks {args} {
-    array set option {-margin 0.05 -cell sg13g2_buf_1 -most 4}
+    array set option {-margin 0.05 -cell sg13g2_buf_1 -most 4 -aim 0.0}
     array set option $args
     set margin $option(-margin)
     set block  [ord::get_db_block]
@@ -36,7 +37,7 @@ proc delay_capture_clocks {args} {
     set latest    [expr {min($::skew_max_insertion, [lindex $values 0] + $::skew_max_skew) - $margin}]
 
     set ends {}
-    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $option(-aim)] {
         lappend ends [get_full_name [get_property $path endpoint]]
     }
 
@@ -58,7 +59,7 @@ proc delay_capture_clocks {args} {
                 if {[get_property $pin lib_pin_name] ni {CLK SCD SCE}} { lappend data_pins $pin }
             }
             set setup [get_property [get_pins $end] slack_max]
-            if {$setup >= 0.0} break
+            if {$setup >= $option(-aim)} break
             lassign [$inst getLocation] x y
             set net_before [[$inst findITerm CLK] getNet]
             insert_buffer -load_pins [get_pins $inst_name/CLK] -buffer_cell $option(-cell) \
