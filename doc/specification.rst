@@ -603,6 +603,20 @@ at the slow corner. The share of it at the clock stage is up to 0.275 ns
 of SRAM lead below the mean of the capture flops, about 0.19 ns of spread
 of the registers around their mean, and the rest between the groups.
 
+Release 2.0's timing rounds move clocks both ways within these limits. A
+register whose setup is under the setup margin gets a later capture
+clock up to that margin, where release 1.2's rounds stopped at zero. A
+register that launches such a path first gives up the balance delay cell
+nearest above it, and then has the buffers above it sized up a step at a
+time. Each change is kept only where every register below the cell stays
+within 0.58 ns of the latest sink (the skew limit less 20 ps), keeps the
+setup margin at its own inputs, and leaves no hold slack under zero or
+at an end without room for a hold delay cell. Balancing had delayed the
+estimator's operand registers into the latest group, and E42 took one
+balance cell out above them and sized up nine clock buffers of the
+estimator's operand, product and reference branches, which took the slow
+setup from -0.117 ns to +0.062 ns (run record R31).
+
 Hold is budgeted by class at the fast corner. The ACS recursion and the
 register file reads run between registers of the register file and lane
 region, which lies on about 50 taps. Between registers that a path joins

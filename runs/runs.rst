@@ -187,6 +187,17 @@ area reported by ``report_design_area``, SRAMs included.
    N1    af87bf5   CFAR, noise alone, 56 code pairs     Model         .           .          .           .           .      .
    N2    af87bf5   CFAR, desired alone, 56 code pairs   Model         .           .          .           .           .      .
    N3    af87bf5   CFAR, desired alone, whole bursts    Model         .           .          .           .           .      .
+   R34   6a38300   Empty build folders, make releases   Views         .           .          .           .           .      .
+   R35   6a38300   Release 2.0 stages to routing        Route         .           .          .           0           0      .
+   E41   f06bd9e   Timing rounds, balance cells out     Timing ECO    +0.014      0          +0.051      .           .      .
+   E42   f06bd9e   Balance cells out, clock buffers up  Timing ECO    +0.062      0          +0.051      .           0      .
+   S35   f06bd9e   F13: figures with --record           Sign-off      +0.062      0          +0.051      .           .      914,160
+   S36   f06bd9e   F13, whole run, --release            Sign-off      +0.062      0          +0.051      .           0      914,160
+   S37   f06bd9e   S35 with constrained and goals       Sign-off      +0.062      0          +0.051      .           .      914,160
+   S38   f06bd9e   F13, whole run, --release, again     Sign-off      +0.062      0          +0.051      .           0      914,160
+   R36   f06bd9e   E42's stages again in a clone        Timing ECO    .           .          .           .           .      .
+   T8    e9502ec   Clock phase, release 1.2 (R34)       Timing        .           .          .           .           .      .
+   T9    e9502ec   Clock phase, release 2.0 (F13)       Timing        .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -358,6 +369,18 @@ at the fast corner, and S34's are the sign-off command's, with power
 route with the changed flow; its placement, clock and routed databases
 equal release 1.0's to the byte.
 
+R34 to T9 form R31. S36 failed only its ``record`` check, since S35 had
+not recorded two of its figures; S37 recorded them and S38 passed. R34 is ``make releases`` on a machine whose build
+folders were empty, at eight threads. R35 is ``make rel20-route`` beside
+it, and E41, E42 and F13 are the timing rounds and finish of ``make
+rel20-final`` in ``build/acic_rel20``. E41 ran the working state that
+became commit f06bd9e, with the balance step alone, and was stopped in
+its third round; its figures are that round's first read. E42's are its
+last own read, S35's and S36's the sign-off command's. R36 ran E42's
+rounds, finish and views again in a clean clone of commit f06bd9e, from
+a copy of R35's base ECO database. T8 and T9 are
+``scripts/clock_phase.tcl``, one corner a session.
+
 N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
 model, whose output is ``runs/cfar_false_alarm.txt`` (run record R30). They
 measure the CFAR test's false alarms and have no layout figures.
@@ -395,3 +418,4 @@ measure the CFAR test's false alarms and have no layout figures.
 - R28, Release 2.0's clock tree, judged at the clock stage (C12 to G19)
 - R29, Release 2.0's first routed build (D5 to S34, R33)
 - R30, CFAR false alarms at the reset multiplier (N1 to N3)
+- R31, Release 2.0's setup miss and the crossings' phase (R34 to T9)

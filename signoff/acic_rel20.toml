@@ -93,3 +93,20 @@ min = 0.040
 [[goal]]
 figure = "cell_area_um2"
 max = 956762
+
+# Hand-off views of release 2.0, committed from its release build
+[[rebuilt]]
+committed = "views/release_2_0/acic.lef"
+built     = "build/acic_rel20/views/acic.lef"
+
+[[rebuilt]]
+committed = "views/release_2_0/acic_slow.lib"
+built     = "build/acic_rel20/views/acic_slow.lib"
+
+[[rebuilt]]
+committed = "views/release_2_0/acic_typ.lib"
+built     = "build/acic_rel20/views/acic_typ.lib"
+
+[[rebuilt]]
+committed = "views/release_2_0/acic_fast.lib"
+built     = "build/acic_rel20/views/acic_fast.lib"

@@ -25,15 +25,20 @@ on the west with its three channels between the pairs, the coefficient
 SRAM on the north edge and the survivor SRAM on the south edge.
 
 Release 2.0 implements release 1.2's function again with a clock tree
-planned for power (specification, section 9.1). It is not signed off,
-and release 1.2 stays the signed-off release for the chip top. Its first
-routed build (run record R29, sign-off run S34 of the power, slack,
-clock, electrical and size checks) draws 32.92 mW against release 1.2's
-42.40 mW, 11.66 mW of it in the clock network against 20.95 mW, with
-+0.051 ns of hold at the fast corner and 914,042 um2 of cells, but three
-estimator endpoints miss setup at the slow corner by up to 0.117 ns. Run
-records R27 to R29 give the tree's measurement, its trials and the
-build, and `runs/acic_layout_units_2_0.png` its final layout.
+planned for power (specification, section 9.1). Its build in the
+project's build folder (run record R31) draws 32.92 mW against release
+1.2's 42.40 mW, 11.66 mW of it in the clock network against 20.95 mW,
+with +0.062 ns of setup at the slow corner, +0.051 ns of hold at the fast
+corner and 914,160 um2 of cells. Its timing rounds closed the setup miss
+of R29 by taking a balance delay cell out above the estimator's operand
+registers and sizing up nine clock buffers. The whole sign-off run under
+the release bars, S38, gives SIGNOFF PASS. One own check fails on it,
+though: the clock stage leaves four burst SRAM outputs captured just over
+50 um from their pins. Release 2.0 was also not built by `make signoff`
+from a clean checkout, nor twice in full, so release 1.2 stays the
+signed-off release for the chip top. Run records R27 to R29 and R31 give
+the tree's measurement, its trials and the builds, and
+`runs/acic_layout_units_2_0.png` the final layout of R29's build.
 
 ## Targets and results
 
@@ -113,7 +118,9 @@ for 1.2 (`views/release_1_0.sha256` and the `release.sha256` files of
 `views/release_1_1/` and `views/release_1_2/`, written and checked by
 `scripts/release_hashes.sh`; the GDS and SPEF files carry their date and
 are left out), and writes release 1.2's frozen exceptions from its change
-reports and fails unless they equal the committed ones.
+reports and fails unless they equal the committed ones. R34 ran it on a
+machine whose build folders were empty and found all three releases
+equal to the byte (run record R31).
 `make signoff-1.2` signs release 1.2 off as S33 did, and
 `make signoff-1.0-1.1` releases 1.0 and 1.1 as R26 did.
 
@@ -130,7 +137,7 @@ reports and fails unless they equal the committed ones.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, limits and open items |
-| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, and of release 1.2 in `views/release_1_2/`, written by `make rel12-views`; the byte lists of releases 1.0 to 1.2 |
+| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, of release 1.2 in `views/release_1_2/`, written by `make rel12-views`, and of release 2.0's build R35 in `views/release_2_0/`, written by `make rel20-views`; the byte lists of releases 1.0 to 1.2, which `make releases` checks, and of R35 |
 | `eco/` | Release 1.1's change and release 1.2's second patch, the squares' rebuild globs, and the design descriptions of releases 1.1, 1.2 and 2.0 |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
