@@ -404,6 +404,22 @@ proc launch_slacks {inst_name} {
     return [list $setup $inputs $hold]
 }
 
+# Every start of a failing path counts, not only the worst one of each
+# endpoint: one select of a lane's sum has four phase registers (run L4:
+# the worst one advanced, the endpoint then failed by the next). The timer
+# names a register's output as the start of its path.
+proc failing_starts {setup_margin} {
+    set starts {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 16 \
+                      -unique_paths_to_endpoint -slack_max [expr {$setup_margin - 1e-4}]] {
+        set start [get_full_name [get_property $path startpoint]]
+        set cut [string last / $start]
+        if {$cut < 0} continue
+        lappend starts [string range $start 0 [expr {$cut - 1}]]
+    }
+    return [lsort -unique $starts]
+}
+
 proc advance_launch_clocks {setup_margin hold_margin} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -412,19 +428,7 @@ proc advance_launch_clocks {setup_margin hold_margin} {
     set earliest  [expr {[lindex $values end] - $::skew_max_skew + $setup_margin}]
     set source    [get_property [sta::find_pin clk] arrival_max_rise]
 
-    # Every start of a failing path counts, not only the worst one of
-    # each endpoint: one select of a lane's sum has four phase registers
-    # (run L4: the worst one advanced, the endpoint then failed by the next).
-    set starts {}
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 16 \
-                      -unique_paths_to_endpoint -slack_max [expr {$setup_margin - 1e-4}]] {
-        # The timer names a register's output as the start of its path
-        set start [get_full_name [get_property $path startpoint]]
-        set cut [string last / $start]
-        if {$cut < 0} continue
-        lappend starts [string range $start 0 [expr {$cut - 1}]]
-    }
-    set starts [lsort -unique $starts]
+    set starts [failing_starts $setup_margin]
 
     set advanced 0
     foreach inst_name $starts {
@@ -545,24 +549,15 @@ set hold_room 0.3
 set bypassed {}
 set bypassed_nets {}
 
-proc clock_output {inst} {
+# The clock input and output pins of a cell that passes the clock on, or
+# nothing for a sink
+proc clock_pins {inst} {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-        return [$inst findITerm X]
+        return [list [$inst findITerm A] [$inst findITerm X]]
     }
     if {[string match *lgcp* $master]} {
-        return [$inst findITerm GCLK]
-    }
-    return ""
-}
-
-proc clock_input {inst} {
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-        return [$inst findITerm A]
-    }
-    if {[string match *lgcp* $master]} {
-        return [$inst findITerm CLK]
+        return [list [$inst findITerm CLK] [$inst findITerm GCLK]]
     }
     return ""
 }
@@ -573,7 +568,7 @@ proc clock_sinks {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set output [clock_output $inst]
+        set output [lindex [clock_pins $inst] 1]
         if {$output eq ""} {
             lappend sinks [list [$inst getName] [[$iterm getMTerm] getName]]
         } elseif {[$output getNet] ne "NULL"} {
@@ -583,17 +578,6 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-proc failing_starts {setup_margin} {
-    set starts {}
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 16 \
-                      -unique_paths_to_endpoint -slack_max [expr {$setup_margin - 1e-4}]] {
-        set start [get_full_name [get_property $path startpoint]]
-        set cut [string last / $start]
-        if {$cut < 0} continue
-        lappend starts [string range $start 0 [expr {$cut - 1}]]
-    }
-    return [lsort -unique $starts]
-}
 
 # The state of the registers below a clock cell before a change
 proc clock_change_start {inst_name sinks} {
@@ -655,7 +639,7 @@ proc clock_ancestors {inst} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set above [$driver getInst]
-        set input [clock_input $above]
+        set input [lindex [clock_pins $above] 0]
         if {$input eq "" || [$input getNet] eq "NULL"} break
         lappend cells $above
         set net [$input getNet]

@@ -8,6 +8,7 @@
 # clk; a lead comes off the other two.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 
 foreach name {DB SPEF CORNER OUT} {
     if {![info exists ::env($name)]} {
@@ -21,20 +22,7 @@ foreach file [list $::env(DB) $::env(SPEF)] {
     }
 }
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-define_corners $corner
-foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-}
-set_thread_count $threads
-read_db $::env(DB)
-read_spef -corner $corner $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $func_sdc
+load_corner $corner $::env(DB) $::env(SPEF) $func_sdc
 
 # Worst path of one direction and check
 proc worst_crossing {from to kind} {

@@ -9,6 +9,7 @@
 # hold paths under HOLD_SHOW ns (default 0.05) to setup_ and hold_MODE_CORNER.rpt.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] corner_session.tcl]
 
 foreach name {DB SPEF CORNER MODE OUT} {
     if {![info exists ::env($name)]} {
@@ -29,20 +30,7 @@ if {$mode ni {func shift}} {
 file mkdir $out
 set hold_show [expr {[info exists ::env(HOLD_SHOW)] ? $::env(HOLD_SHOW) : 0.05}]
 
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $sram_lefs {
-    read_lef $lef
-}
-define_corners $corner
-foreach lib [corner_libs $corner] {
-    read_liberty -corner $corner $lib
-}
-set_thread_count $threads
-read_db $::env(DB)
-read_spef -corner $corner $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc [set ${mode}_sdc]
+load_corner $corner $::env(DB) $::env(SPEF) [set ${mode}_sdc]
 
 set setup_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
 set hold_paths  [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_show]
