@@ -160,8 +160,12 @@ floorplan check on the final database fails::
 
 The same check passes on R35's placed database and fails on its clock
 stage database (``4_cts.odb``) with the same four flops, so release
-2.0's clock stage moves them, by its legalization after balancing or
-repair. It was not run on F12. The cause in the stage was not traced.
+2.0's clock stage moves them. The four are capture flops of the burst
+SRAMs' read data in the channels, which the stage moved 32 to 41 um west
+(``macro_rdata[247]``, ``[249]``, ``[251]`` and ``[374]``, from 18 to
+26 um to 50 to 67 um from their pins), and the later stages left them
+there. The check was not run on F12. Which legalization of the stage
+moved them was not traced.
 
 5. Phase of the two clocks (T8, T9)
 ===================================
@@ -194,7 +198,13 @@ byte::
 
    release_hashes: 10 files of build/acic_rel20 equal /work/main/views/release_2_0/release.sha256 to the byte
 
-``make releases`` (R34) ran with the
-changed timing stage scripts in the state of the moment each stage
-started, which for release 1.2's first timing round was before the
-sizing step and the capture aim were written.
+``make releases`` (R34) ran with the timing stage scripts in the state
+of the moment each stage started, which for release 1.2's first timing
+round was before the sizing step and the capture aim were written. R37
+ran ``make releases`` again in the same build folders with the scripts
+of commit be29056: release 1.0's ECO and release 1.2's three timing
+rounds ran again, their databases were equal to R34's (the finish stages,
+whose stamps hold them, did not run), and all three releases were again
+equal to their release builds to the byte. R38 ran release 2.0's timing
+rounds, finish and views again in ``build/acic_rel20`` with the same
+scripts, and every file equals E42's and F13's to the byte.

@@ -196,6 +196,8 @@ area reported by ``report_design_area``, SRAMs included.
    S37   f06bd9e   S35 with constrained and goals       Sign-off      +0.062      0          +0.051      .           .      914,160
    S38   f06bd9e   F13, whole run, --release, again     Sign-off      +0.062      0          +0.051      .           0      914,160
    R36   f06bd9e   E42's stages again in a clone        Timing ECO    .           .          .           .           .      .
+   R37   be29056   make releases again                  Views         .           .          .           .           .      .
+   R38   be29056   E42's stages again, shared code      Timing ECO    +0.062      0          +0.051      .           0      .
    T8    e9502ec   Clock phase, release 1.2 (R34)       Timing        .           .          .           .           .      .
    T9    e9502ec   Clock phase, release 2.0 (F13)       Timing        .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
@@ -378,7 +380,9 @@ became commit f06bd9e, with the balance step alone, and was stopped in
 its third round; its figures are that round's first read. E42's are its
 last own read, S35's and S36's the sign-off command's. R36 ran E42's
 rounds, finish and views again in a clean clone of commit f06bd9e, from
-a copy of R35's base ECO database. T8 and T9 are
+a copy of R35's base ECO database. R37 and R38 ran ``make releases`` and
+E42's stages again in the same build folders with the scripts of commit
+be29056. T8 and T9 are
 ``scripts/clock_phase.tcl``, one corner a session.
 
 N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
