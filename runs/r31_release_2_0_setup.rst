@@ -48,7 +48,7 @@ so it found no earlier clock (E39 and E40).
 ======
 
 From release 2.0 on, the timing rounds take two more steps for a
-register that launches a path under the setup margin (commit f06bd9e):
+register that launches a path under the setup margin (commit fc55820):
 
 - the balance cell nearest above it is taken out, its loads joining its
   input net;
@@ -191,7 +191,7 @@ has no path; it was seen to fail on a missing SPEF.
 Release 2.0 was not built from a clean checkout by ``make signoff``,
 and its full build was not repeated. R36 repeated only E42's timing
 rounds, finish and views, at eight threads in a clean clone of commit
-f06bd9e, from a copy of R35's base ECO database. Each round's database,
+fc55820, from a copy of R35's base ECO database. Each round's database,
 report and change report, and all ten files of
 ``views/release_2_0/release.sha256``, equal E42's and F13's to the
 byte::
@@ -202,7 +202,7 @@ byte::
 of the moment each stage started, which for release 1.2's first timing
 round was before the sizing step and the capture aim were written. R37
 ran ``make releases`` again in the same build folders with the scripts
-of commit be29056: release 1.0's ECO and release 1.2's three timing
+of commit c659714: release 1.0's ECO and release 1.2's three timing
 rounds ran again, their databases were equal to R34's (the finish stages,
 whose stamps hold them, did not run), and all three releases were again
 equal to their release builds to the byte. R38 ran release 2.0's timing

@@ -189,15 +189,15 @@ area reported by ``report_design_area``, SRAMs included.
    N3    af87bf5   CFAR, desired alone, whole bursts    Model         .           .          .           .           .      .
    R34   6a38300   Empty build folders, make releases   Views         .           .          .           .           .      .
    R35   6a38300   Release 2.0 stages to routing        Route         .           .          .           0           0      .
-   E41   f06bd9e   Timing rounds, balance cells out     Timing ECO    +0.014      0          +0.051      .           .      .
-   E42   f06bd9e   Balance cells out, clock buffers up  Timing ECO    +0.062      0          +0.051      .           0      .
-   S35   f06bd9e   F13: figures with --record           Sign-off      +0.062      0          +0.051      .           .      914,160
-   S36   f06bd9e   F13, whole run, --release            Sign-off      +0.062      0          +0.051      .           0      914,160
-   S37   f06bd9e   S35 with constrained and goals       Sign-off      +0.062      0          +0.051      .           .      914,160
-   S38   f06bd9e   F13, whole run, --release, again     Sign-off      +0.062      0          +0.051      .           0      914,160
-   R36   f06bd9e   E42's stages again in a clone        Timing ECO    .           .          .           .           .      .
-   R37   be29056   make releases again                  Views         .           .          .           .           .      .
-   R38   be29056   E42's stages again, shared code      Timing ECO    +0.062      0          +0.051      .           0      .
+   E41   fc55820   Timing rounds, balance cells out     Timing ECO    +0.014      0          +0.051      .           .      .
+   E42   fc55820   Balance cells out, clock buffers up  Timing ECO    +0.062      0          +0.051      .           0      .
+   S35   fc55820   F13: figures with --record           Sign-off      +0.062      0          +0.051      .           .      914,160
+   S36   fc55820   F13, whole run, --release            Sign-off      +0.062      0          +0.051      .           0      914,160
+   S37   fc55820   S35 with constrained and goals       Sign-off      +0.062      0          +0.051      .           .      914,160
+   S38   fc55820   F13, whole run, --release, again     Sign-off      +0.062      0          +0.051      .           0      914,160
+   R36   fc55820   E42's stages again in a clone        Timing ECO    .           .          .           .           .      .
+   R37   c659714   make releases again                  Views         .           .          .           .           .      .
+   R38   c659714   E42's stages again, shared code      Timing ECO    +0.062      0          +0.051      .           0      .
    T8    e9502ec   Clock phase, release 1.2 (R34)       Timing        .           .          .           .           .      .
    T9    e9502ec   Clock phase, release 2.0 (F13)       Timing        .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
@@ -376,13 +376,13 @@ not recorded two of its figures; S37 recorded them and S38 passed. R34 is ``make
 folders were empty, at eight threads. R35 is ``make rel20-route`` beside
 it, and E41, E42 and F13 are the timing rounds and finish of ``make
 rel20-final`` in ``build/acic_rel20``. E41 ran the working state that
-became commit f06bd9e, with the balance step alone, and was stopped in
+became commit fc55820, with the balance step alone, and was stopped in
 its third round; its figures are that round's first read. E42's are its
 last own read, S35's and S36's the sign-off command's. R36 ran E42's
-rounds, finish and views again in a clean clone of commit f06bd9e, from
+rounds, finish and views again in a clean clone of commit fc55820, from
 a copy of R35's base ECO database. R37 and R38 ran ``make releases`` and
 E42's stages again in the same build folders with the scripts of commit
-be29056. T8 and T9 are
+c659714. T8 and T9 are
 ``scripts/clock_phase.tcl``, one corner a session.
 
 N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
