@@ -543,7 +543,7 @@ FINAL_DB := $(BUILD_DIR)/6_final.odb
 own-checks: $(FINAL_DB)
 	@status=0; \
 	$(MAKE) check-layout || status=1; \
-	$(MAKE) check-current-density || status=1; \
+	$(MAKE) $(SIGNOFF_HOLD) check-current-density || status=1; \
 	exit $$status
 
 # Current density reads the IR results of a sign-off run: the build folder
@@ -597,23 +597,31 @@ check-layout: $(FINAL_DB)
 	$(call check_layout,$(BUILD_DIR),$(BUILD_DIR)/1_floorplan.odb)
 
 # ---------------------------------------------------------------------------
-# Sign-off: release 2.0 from a clean checkout, then every check
+# Sign-off: every release from a clean checkout, then every check
 # ---------------------------------------------------------------------------
-# Release 2.0 is built beside releases 1.0 to 1.2, whose final database of
-# release 1.2 is the start of release 2.0's frozen pins and outline. It is
-# signed off in full with the release bars, so that nothing may be open,
-# and with its own checks beside the sign-off command. Only SIGNOFF PASS
-# and every own check passing end without an error.
+# make signoff builds releases 1.0, 1.1 and 1.2 and release 2.0 side by
+# side, each to GDS and views, and then signs off each release whose
+# figures runs/signoff.csv records on its own configuration, with its own
+# checks beside the sign-off command: releases 1.0 and 1.1 (acic.toml and
+# acic_eco.toml) as R26 ran them, release 1.2 (acic_rel12.toml) and release
+# 2.0 (acic_rel20.toml) with the release bars, so that nothing may be open.
+# A release whose build fails is still reported: its sign-off then fails
+# on the missing files, and the others go on. Only SIGNOFF PASS on all
+# four and every own check passing end without an error; the summary at
+# the end gives each verdict and each failing own check.
 REL20_SIGNOFF_LOG := $(REL20_DIR)/logs/signoff.log
 REL20_OWN_LOG     := $(REL20_DIR)/logs/own_checks.log
 SIGNOFF_REL20_JOBS = 12
+SIGNOFF_SUMMARY   := build/signoff_summary.txt
 
-.PHONY: rel20-views check-layout-rel20 check-current-density-rel20 releases rel20-built
+.PHONY: rel20-views check-layout-rel20 check-current-density-rel20 releases releases-built rel20-built signoff-2.0
 
 rel20-built: rel20-final
 	$(REL20_MAKE) views
 
 rel20-views: rel20-built
+
+releases-built: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views $(REL12_DIR)/6_final.odb rel12-views
 
 check-layout-rel20: rel20-final
 	$(call check_layout,$(REL20_DIR),$(REL20_DIR)/1_floorplan.odb)
@@ -621,15 +629,39 @@ check-layout-rel20: rel20-final
 check-current-density-rel20: rel20-final
 	$(call check_current_density,$(REL20_DIR),$(DESIGN)_rel20)
 
+# The sign-off runs read the builds as they are: a build that failed is
+# not started again, and its release fails its sign-off.
+SIGNOFF_BUILT := $(foreach target,$(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views \
+                   $(REL12_DIR)/6_final.odb rel12-views rel20-final rel20-built,-o $(target))
+SIGNOFF_HOLD   = $(if $(filter 1,$(SIGNOFF_AS_BUILT)),$(SIGNOFF_BUILT))
+
 signoff:
-	$(MAKE) --no-print-directory -j2 rel20-built $(REL12_DIR)/6_final.odb
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory -k -j2 rel20-built releases-built \
+	    || { echo "make signoff: a build failed; the sign-off of its release fails below"; status=1; }; \
+	$(MAKE) --no-print-directory SIGNOFF_AS_BUILT=1 $(SIGNOFF_BUILT) signoff-1.0-1.1 || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_AS_BUILT=1 $(SIGNOFF_BUILT) signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory SIGNOFF_AS_BUILT=1 $(SIGNOFF_BUILT) signoff-2.0 || status=1; \
+	{ echo "make signoff: verdicts"; \
+	  for log in $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(REL12_SIGNOFF_LOG) $(REL20_SIGNOFF_LOG); do \
+	      verdict=$$(grep -h '^SIGNOFF ' $$log 2>/dev/null | tail -n 1); \
+	      printf '  %-34s %s\n' "$$log" "$${verdict:-no verdict}"; \
+	  done; \
+	  echo "make signoff: own checks that failed"; \
+	  failed=$$(cat $(OWN_LOG) $(ECO_OWN_LOG) $(REL12_OWN_LOG) $(REL20_OWN_LOG) 2>/dev/null | grep '^FAIL'); \
+	  echo "$${failed:-  none}" | sed 's/^FAIL/  FAIL/'; \
+	  echo "make signoff: exit status $$status"; \
+	} | tee $(SIGNOFF_SUMMARY); \
+	exit $$status
+
+signoff-2.0: rel20-built $(REL12_DIR)/6_final.odb
 	@status=0; \
 	$(SIGNOFF) run signoff/acic_rel20.toml --release -j $(SIGNOFF_REL20_JOBS) > $(REL20_SIGNOFF_LOG) 2>&1 & rel20=$$!; \
-	$(MAKE) check-layout-rel20 STACK_DRC_THREADS=2 > $(REL20_OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) check-layout-rel20 STACK_DRC_THREADS=2 > $(REL20_OWN_LOG) 2>&1 & own=$$!; \
 	wait $$rel20; \
 	cat $(REL20_SIGNOFF_LOG); \
-	grep -q '^SIGNOFF PASS' $(REL20_SIGNOFF_LOG) || { echo "make signoff: release 2.0's verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) check-current-density-rel20 || status=1; \
+	grep -q '^SIGNOFF PASS' $(REL20_SIGNOFF_LOG) || { echo "make signoff-2.0: release 2.0's verdict is not SIGNOFF PASS"; status=1; }; \
+	$(MAKE) $(SIGNOFF_HOLD) check-current-density-rel20 || status=1; \
 	wait $$own || status=1; \
 	echo "own checks, release 2.0"; cat $(REL20_OWN_LOG); \
 	exit $$status
@@ -666,11 +698,11 @@ SIGNOFF_REL12_JOBS = 12
 signoff-1.2: $(REL12_DIR)/6_final.odb rel12-views
 	@status=0; \
 	$(SIGNOFF) run signoff/acic_rel12.toml --release -j $(SIGNOFF_REL12_JOBS) > $(REL12_SIGNOFF_LOG) 2>&1 & rel12=$$!; \
-	$(MAKE) check-layout-rel12 STACK_DRC_THREADS=2 > $(REL12_OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) check-layout-rel12 STACK_DRC_THREADS=2 > $(REL12_OWN_LOG) 2>&1 & own=$$!; \
 	wait $$rel12; \
 	cat $(REL12_SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(REL12_SIGNOFF_LOG) || { echo "make signoff-1.2: release 1.2's verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) check-current-density-rel12 || status=1; \
+	$(MAKE) $(SIGNOFF_HOLD) check-current-density-rel12 || status=1; \
 	wait $$own || status=1; \
 	echo "own checks, release 1.2"; cat $(REL12_OWN_LOG); \
 	exit $$status
@@ -686,14 +718,14 @@ signoff-1.0-1.1: $(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-views
 	@status=0; \
 	$(SIGNOFF) run signoff/acic.toml -j $(SIGNOFF_RUN_JOBS) > $(SIGNOFF_LOG) 2>&1 & release=$$!; \
 	$(SIGNOFF) run signoff/acic_eco.toml -j $(SIGNOFF_RUN_JOBS) > $(ECO_SIGNOFF_LOG) 2>&1 & eco=$$!; \
-	$(MAKE) check-layout STACK_DRC_THREADS=2 > $(OWN_LOG) 2>&1 & own=$$!; \
-	$(MAKE) check-layout-eco STACK_DRC_THREADS=2 > $(ECO_OWN_LOG) 2>&1 & own_eco=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) check-layout STACK_DRC_THREADS=2 > $(OWN_LOG) 2>&1 & own=$$!; \
+	$(MAKE) $(SIGNOFF_HOLD) check-layout-eco STACK_DRC_THREADS=2 > $(ECO_OWN_LOG) 2>&1 & own_eco=$$!; \
 	wait $$release; wait $$eco; \
 	cat $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "make signoff-1.0-1.1: release 1.0's verdict is not SIGNOFF PASS"; status=1; }; \
 	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG) || { echo "make signoff-1.0-1.1: release 1.1's verdict is not SIGNOFF PASS"; status=1; }; \
-	$(MAKE) check-current-density || status=1; \
-	$(MAKE) check-current-density-eco || status=1; \
+	$(MAKE) $(SIGNOFF_HOLD) check-current-density || status=1; \
+	$(MAKE) $(SIGNOFF_HOLD) check-current-density-eco || status=1; \
 	wait $$own || status=1; \
 	wait $$own_eco || status=1; \
 	echo "own checks, release 1.0"; cat $(OWN_LOG); \

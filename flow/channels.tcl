@@ -55,6 +55,42 @@ proc net_driver {net} {
     return NULL
 }
 
+# Registers that capture an SRAM's read data: every register loaded by an
+# SRAM output
+proc capture_registers {} {
+    set block [ord::get_db_block]
+    set registers [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [is_register [[$load getInst] getMaster]]} {
+                    dict set registers [[$load getInst] getName] [$load getInst]
+                }
+            }
+        }
+    }
+    return [dict values $registers]
+}
+
+# From release 2.0 on, the capture registers are fixed where placement left
+# them, within 50 um of their SRAM pins (specification, section 7), through
+# the clock stage and global route. The hold repair of both stages puts
+# hundreds of delay cells into the channels, and legalization would
+# otherwise push capture registers along the channel, away from their pins.
+# status is FIRM to hold them and PLACED to release them.
+proc capture_registers_hold {status} {
+    set count 0
+    foreach inst [capture_registers] {
+        if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+            $inst setPlacementStatus $status
+            incr count
+        }
+    }
+    utl::report "Channels: $count SRAM capture registers [expr {$status eq "FIRM" ? "held in place" : "released"}]"
+}
+
 # ---------------------------------------------------------------------------
 # Regions and first members, at the floorplan
 # ---------------------------------------------------------------------------

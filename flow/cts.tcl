@@ -14,6 +14,10 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+if {$flow_release ne "1.0"} {
+  capture_registers_hold FIRM
+}
+
 # ---------------------------------------------------------------------------
 # Tree plan
 # ---------------------------------------------------------------------------

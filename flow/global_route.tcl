@@ -145,4 +145,10 @@ repair_channel_antennas -iterations 5 -ratio_margin 20 -allow_congestion
 check_antennas -report_file $report_dir/route_antennas_global.rpt
 check_placement -verbose
 
+# The SRAM capture registers, held since the clock stage, are released for
+# the routed stages, whose repairs may size them.
+if {$flow_release ne "1.0"} {
+  capture_registers_hold PLACED
+}
+
 write_db $build_dir/5_1_global_route.odb
