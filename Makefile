@@ -9,6 +9,9 @@ THREADS    = 8
 # The release whose flow the stages run (flow/settings.tcl)
 FLOW_RELEASE := 1.0
 STAMPS    := $(BUILD_DIR)/stamps
+# The final database, which release 1.1's rules name as a prerequisite, so
+# it is set before any rule
+FINAL_DB  := $(BUILD_DIR)/6_final.odb
 LOGS      := $(BUILD_DIR)/logs
 
 YOSYS     ?= yosys
@@ -52,7 +55,7 @@ define run_openroad
 	$(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log
 endef
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
+.PHONY: makefile-check synth floorplan pdn place ci-flow check-floorplan cts global-route route eco finish clean FORCE \
         ci test-model bench early cases views own-checks check-layout check-current-density signoff signoff-1.0-1.1 signoff-1.2 \
         eco-bench-ci rel12-bench-ci arith lanes proofs proofs-ci
 
@@ -507,7 +510,16 @@ arith: $(REL12_DIR)/source.done
 	@grep -q "^arith: [0-9]* mismatches" build/arith/mutated.log || { echo "arith: the mutated copy failed without mismatches"; exit 1; }
 	@echo "arith: the mutated copy failed on mismatches, as it must"
 
-ci: test-model bench eco-bench-ci rel12-bench-ci rel20-bench-ci arith lanes proofs-ci rel20-ci-flow rel20-early
+# make reads a rule's prerequisites and an immediate assignment as it
+# parses, so a variable set further down reads as empty there and a
+# prerequisite silently drops out. The check parses the Makefile with
+# undefined variables reported and fails on any.
+makefile-check:
+	@out=$$($(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) --warn-undefined-variables -q FORCE 2>&1 >/dev/null); \
+	if [ -n "$$out" ]; then echo "$$out"; echo "makefile-check: a variable is read before it is set"; exit 1; fi; \
+	echo "makefile-check: no variable is read before it is set"
+
+ci: makefile-check test-model bench eco-bench-ci rel12-bench-ci rel20-bench-ci arith lanes proofs-ci rel20-ci-flow rel20-early
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -536,7 +548,6 @@ views: $(BUILD_DIR)/6_final.odb
 # ---------------------------------------------------------------------------
 # The project's own checks on the final design, beside the sign-off command
 # ---------------------------------------------------------------------------
-FINAL_DB := $(BUILD_DIR)/6_final.odb
 
 # All but the current density, which reads the sign-off command's IR
 # results, need only the final design.
@@ -635,8 +646,12 @@ SIGNOFF_BUILT := $(foreach target,$(FINAL_DB) views $(ECO_DIR)/6_final.odb eco-v
                    $(REL12_DIR)/6_final.odb rel12-views rel20-final rel20-built,-o $(target))
 SIGNOFF_HOLD   = $(if $(filter 1,$(SIGNOFF_AS_BUILT)),$(SIGNOFF_BUILT))
 
+SIGNOFF_RESULTS = $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(REL12_SIGNOFF_LOG) $(REL20_SIGNOFF_LOG) \
+                  $(OWN_LOG) $(ECO_OWN_LOG) $(REL12_OWN_LOG) $(REL20_OWN_LOG) \
+                  $(foreach dir,$(BUILD_DIR) $(ECO_DIR) $(REL12_DIR) $(REL20_DIR),$(dir)/logs/check_current_density.log)
+
 signoff:
-	@mkdir -p build; status=0; \
+	@mkdir -p build; status=0; rm -f $(SIGNOFF_RESULTS) $(SIGNOFF_SUMMARY); \
 	$(MAKE) --no-print-directory -k -j2 rel20-built releases-built \
 	    || { echo "make signoff: a build failed; the sign-off of its release fails below"; status=1; }; \
 	$(MAKE) --no-print-directory SIGNOFF_AS_BUILT=1 $(SIGNOFF_BUILT) signoff-1.0-1.1 || status=1; \
@@ -648,7 +663,7 @@ signoff:
 	      printf '  %-34s %s\n' "$$log" "$${verdict:-no verdict}"; \
 	  done; \
 	  echo "make signoff: own checks that failed"; \
-	  failed=$$(cat $(OWN_LOG) $(ECO_OWN_LOG) $(REL12_OWN_LOG) $(REL20_OWN_LOG) 2>/dev/null | grep '^FAIL'); \
+	  failed=$$(cat $(filter-out %/signoff.log,$(SIGNOFF_RESULTS)) 2>/dev/null | grep '^FAIL\|: FAIL'); \
 	  echo "$${failed:-  none}" | sed 's/^FAIL/  FAIL/'; \
 	  echo "make signoff: exit status $$status"; \
 	} | tee $(SIGNOFF_SUMMARY); \
