@@ -611,11 +611,19 @@ nearest above it, and then has the buffers above it sized up a step at a
 time. Each change is kept only where every register below the cell stays
 within 0.58 ns of the latest sink (the skew limit less 20 ps), keeps the
 setup margin at its own inputs, and leaves no hold slack under zero or
-at an end without room for a hold delay cell. Balancing had delayed the
-estimator's operand registers into the latest group, and E42 took one
-balance cell out above them and sized up nine clock buffers of the
-estimator's operand, product and reference branches, which took the slow
-setup from -0.117 ns to +0.062 ns (run record R31).
+at an end without room for a hold delay cell. In release 2.0's build by
+``make signoff`` (R40, run record R32) the first round took out three
+balance cells, above the register file's lane select and the estimator's
+operand registers, and sized up four clock buffers of the estimator's
+product and reference branches, after which every estimator endpoint met
+setup. One path is left 7.2 ps short at the slow corner, from
+``s_axis_tvalid`` to a clock gate's enable: its drivers have no larger
+size in the kit, and the rounds insert no buffers.
+
+From release 2.0 on, the registers that capture an SRAM's read data are
+fixed where placement left them, within the 50 um of section 7, from the
+start of the clock stage to the end of global route, because the hold
+repair of both stages fills the channels with delay cells.
 
 Hold is budgeted by class at the fast corner. The ACS recursion and the
 register file reads run between registers of the register file and lane

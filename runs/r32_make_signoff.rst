@@ -140,3 +140,61 @@ It wrote F14's figures into ``runs/signoff.csv``: power 32.93 mW, setup
 R35's in ``views/release_2_0/``, with their byte list. T10 is
 ``scripts/clock_phase.tcl`` on F14, one corner a session: F14 allows
 0.252 ns of lag and 0.311 ns of lead of ``cfg_clk`` at the fast corner.
+
+5. R41: ``make signoff`` in R40's folders
+=========================================
+
+R41 ran ``make signoff`` at commit 5bbbaed in R40's build folders, whose
+stamps left release 2.0 and release 1.0 as R40 built them. Its build
+step built releases 1.1 and 1.2, and wrote the views of all four
+releases again. Before its sign-off runs began, the checkout was brought
+to commit 4b860b6, which adds F14's views, figures and pending rows and
+changes no stage input and not the Makefile.
+
+``scripts/release_hashes.sh`` found releases 1.0, 1.1 and 1.2 equal to
+the byte to ``views/release_1_0.sha256`` and the ``release.sha256`` of
+``views/release_1_1/`` and ``views/release_1_2/``, and
+``scripts/frozen_except.py`` wrote release 1.2's frozen exceptions from
+the build equal to ``signoff/acic_rel12_frozen.toml``. These are the
+comparisons of ``make releases``, run by hand on R41's files.
+
+.. table:: Sign-off runs of R41
+
+   =====  ====================  ==================================================  ================
+   Run    Configuration         Verdict                                             Own checks
+   =====  ====================  ==================================================  ================
+   S40    ``acic.toml``         SIGNOFF PASS: 30 passed; not applicable: lock,      all pass
+                                frozen, levels, faults
+   S41    ``acic_eco.toml``     SIGNOFF PASS: 31 passed; not applicable: lock,      all pass
+                                levels, faults
+   S42    ``acic_rel12.toml``   SIGNOFF PASS: 31 passed; not applicable: lock,      all pass
+                                levels, faults
+   S43    ``acic_rel20.toml``   SIGNOFF FAIL: 29 passed; failed: slack, goals;      all pass
+                                not applicable: lock, levels, faults
+   =====  ====================  ==================================================  ================
+
+S43 failed only on release 2.0's setup miss of section 4, both items of
+which stand in ``signoff/pending``; its ``record`` and ``rebuilt`` checks
+passed on the figures and views that S39 and F14 gave. ``make signoff``
+then ended with its summary::
+
+   make signoff: verdicts
+     build/acic/logs/signoff.log        SIGNOFF PASS acic: 30 passed; not applicable: lock, frozen, levels, faults
+     build/acic_eco/logs/signoff.log    SIGNOFF PASS acic_eco: 31 passed; not applicable: lock, levels, faults
+     build/acic_rel12/logs/signoff.log  SIGNOFF PASS acic_rel12: 31 passed; not applicable: lock, levels, faults
+     build/acic_rel20/logs/signoff.log  SIGNOFF FAIL acic_rel20 (not signed off): 29 passed; failed: slack, goals; not applicable: lock, levels, faults
+   make signoff: own checks that failed
+     none
+   make signoff: exit status 1
+
+Every own check of the four releases passed, among them release 2.0's
+floorplan check. On F14 the latest sink is 2.624 ns from the clock pins
+at the slow corner (limit 2.7 ns) and the skew 0.579 ns (limit 0.6 ns);
+at the fast corner they are 1.125 and 0.236 ns. Hold cells are 883, 1.57%
+of the cell area, and utilization goes from 54.90% to 60.23%. The lock
+check was not applicable, since the clone has no lock folder beside it.
+
+Not run: a second build of release 2.0 compared to F14 to the byte, and
+``make signoff`` from a clean checkout of the commit that carries this
+record; R41 reused R40's build folders, whose stage inputs the later
+commits leave unchanged.

@@ -200,6 +200,20 @@ area reported by ``report_design_area``, SRAMs included.
    R38   c659714   E42's stages again, shared code      Timing ECO    +0.062      0          +0.051      .           0      .
    T8    e9502ec   Clock phase, release 1.2 (R34)       Timing        .           .          .           .           .      .
    T9    e9502ec   Clock phase, release 2.0 (F13)       Timing        .           .          .           .           .      .
+   R39   e2ad16a   make signoff, clean clone            Stopped       .           .          .           .           .      .
+   R40   3946625   make signoff, SRAM captures held     Stopped       .           .          .           .           .      .
+   C23   3946625   Capture registers held, R40          Clock tree    -0.55       -3.64      +0.05       .           .      .
+   G20   3946625   Global route on C23                  Global route  -1.34       -73.34     +0.01       0           .      .
+   D7    3946625   Route of G20                         Route         .           .          .           .           0      .
+   E43   3946625   ECO's two rounds on D7               Timing ECO    -0.092      -0.213     +0.044      .           .      .
+   E44   3946625   Timing rounds on E43                 Timing ECO    -0.0056     -0.0056    +0.051      .           .      .
+   S39   5bbbaed   F14: figures with --record           Sign-off      -0.007      -0.007     +0.051      .           .      914,202
+   T10   5bbbaed   Clock phase, release 2.0 (F14)       Timing        .           .          .           .           .      .
+   R41   5bbbaed   make signoff in R40's folders        Sign-off      .           .          .           .           .      .
+   S40   4b860b6   R41, release 1.0, acic.toml          Sign-off      +0.033      0          +0.035      .           0      959,232
+   S41   4b860b6   R41, release 1.1, acic_eco.toml      Sign-off      +0.033      0          +0.035      .           0      960,400
+   S42   4b860b6   R41, release 1.2, --release          Sign-off      +0.034      0          +0.041      .           0      956,762
+   S43   4b860b6   R41, release 2.0, --release          Sign-off      -0.007      -0.007     +0.051      .           0      914,202
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -385,6 +399,16 @@ E42's stages again in the same build folders with the scripts of commit
 c659714. T8 and T9 are
 ``scripts/clock_phase.tcl``, one corner a session.
 
+R39 to S43 form R32. R39 is ``make signoff`` in a clean clone of commit
+e2ad16a on empty build folders; it failed at release 1.1's function stamp
+and was stopped by hand after release 2.0's clock stage. R40 is ``make
+signoff`` in a clean clone of commit 3946625, at eight threads a stage:
+it built release 2.0 (C23 to E44, final database F14) and release 1.0,
+failed at the same stamp, and was stopped. S39 and T10 ran on F14 in a
+folder of their own. R41 is ``make signoff`` at commit 5bbbaed in R40's
+folders, whose checkout was brought to commit 4b860b6 before its sign-off
+runs S40 to S43 began.
+
 N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
 model, whose output is ``runs/cfar_false_alarm.txt`` (run record R30). They
 measure the CFAR test's false alarms and have no layout figures.
@@ -423,3 +447,4 @@ measure the CFAR test's false alarms and have no layout figures.
 - R29, Release 2.0's first routed build (D5 to S34, R33)
 - R30, CFAR false alarms at the reset multiplier (N1 to N3)
 - R31, Release 2.0's setup miss and the crossings' phase (R34 to T9)
+- R32, ``make signoff`` from a clean checkout (R39 to S43)
