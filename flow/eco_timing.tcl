@@ -21,6 +21,10 @@
 #                  and total setup slack do not lose, and no hold check at
 #                  the fast corner goes below zero (the hold step below
 #                  then restores the margin)
+#   drive          (release 2.0) an output on a failing path whose cell
+#                  has no stronger size and drives over 50 fF of wire gets
+#                  a buffer beside it that takes over the wire, kept on the
+#                  same terms as a size
 #   clock          a register whose path still misses gets its capture
 #                  clock delayed by buffers at its clock pin, within the
 #                  clock limits, its launched paths and its hold; then a
@@ -231,6 +235,152 @@ foreach name $resized {
     set sized [$inst getMaster]
     $inst swapMaster [$db findMaster [dict get $start_masters $name]]
     $inst swapMaster $sized
+}
+
+# ---------------------------------------------------------------------------
+# Drive: a buffer after a weak driver of a long wire (release 2.0)
+# ---------------------------------------------------------------------------
+# An output on a path that still misses the setup margin, whose cell has
+# no stronger size in the kit and whose net holds over 50 fF of wire at
+# the slow corner, gets a buffer beside it that takes over all the net's
+# loads, and so the whole wire. Release 2.0's build F14 missed by 7 ps
+# through an sg13g2_o21ai_1 that drove 609 um of wire (125 fF) to one
+# load.
+# The new nets have no extraction until the next round, so each trial is
+# timed with the old net's reduced wire (pi model and Elmore delay to each
+# load, read per corner) on the buffer's output, and a short stub on the
+# driver's. A buffer is kept, of the sizes tried the one that gives the
+# endpoint the most, only where the endpoint gains, the slow corner's
+# worst and total setup slack do not lose and the fast corner's worst
+# hold slack stays at or above zero or where it was; otherwise the loads
+# go back to the driver's net with its wire as read.
+set drive_buffers {}
+set drive_sizes   {sg13g2_buf_4 sg13g2_buf_8}
+set drive_wire    50e-15
+proc wire_models {driver loads} {
+    set scene [sta::cmd_scene]
+    set models [dict create]
+    foreach corner $::corners {
+        sta::set_cmd_scene [sta::find_scene $corner]
+        set elmore {}
+        foreach load $loads {
+            lappend elmore [sta::find_elmore [get_pins $driver] [get_pins $load] rise max]
+        }
+        dict set models $corner [list [sta::find_pi_elmore [get_pins $driver] rise max] $elmore]
+    }
+    sta::set_cmd_scene $scene
+    return $models
+}
+# Sets a driver pin's wire from models read by wire_models, which hold SI
+# units; the commands take pF, kohm and ns.
+proc set_wire_models {driver loads models} {
+    set scene [sta::cmd_scene]
+    foreach corner $::corners {
+        sta::set_cmd_scene [sta::find_scene $corner]
+        lassign [dict get $models $corner] pi elmore
+        lassign $pi c2 rpi c1
+        sta::set_pi_model $driver [expr {$c2 * 1e12}] [expr {$rpi * 1e-3}] [expr {$c1 * 1e12}]
+        foreach load $loads delay $elmore {
+            sta::set_elmore $driver $load [expr {$delay * 1e9}]
+        }
+    }
+    sta::set_cmd_scene $scene
+}
+# A stub of 0.5 fF at each end of 10 ohm
+proc set_stub_model {driver load} {
+    set scene [sta::cmd_scene]
+    foreach corner $::corners {
+        sta::set_cmd_scene [sta::find_scene $corner]
+        sta::set_pi_model $driver 0.0005 0.01 0.0005
+        sta::set_elmore $driver $load 0.0001
+    }
+    sta::set_cmd_scene $scene
+}
+# A buffer at x y (database units) that takes over all the loads of a
+# driver pin, one of which is load_iterm, timed with the driver's wire
+# models; returns the buffer
+proc insert_drive_buffer {cell driver loads load_iterm models x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    insert_buffer -load_pins $loads -buffer_cell $cell \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name timing_drive_ -net_name timing_drive_net_
+    set buffer [[[$load_iterm getNet] getFirstOutput] getInst]
+    set_wire_models [$buffer getName]/X $loads $models
+    set_stub_model $driver [$buffer getName]/A
+    return $buffer
+}
+if {$flow_release eq "2.0"} {
+    set weak {}
+    foreach path [failing_paths $setup_margin] {
+        set end [get_full_name [get_property $path endpoint]]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set master [[$inst getMaster] getName]
+            if {[stronger $master] ne "" || [string match sg13g2_buf_* $master] || [is_register [$inst getMaster]] ||
+                [[$inst getMaster] isBlock]} continue
+            set scene [sta::cmd_scene]
+            sta::set_cmd_scene [sta::find_scene slow]
+            lassign [sta::find_pi_elmore $pin rise max] c2 rpi c1
+            sta::set_cmd_scene $scene
+            if {$c2 eq "" || $c1 + $c2 <= $drive_wire} continue
+            lappend weak [list [get_full_name $pin] $end [expr {($c1 + $c2) * 1e15}]]
+        }
+    }
+    foreach entry [lsort -unique -index 0 $weak] {
+        lassign $entry driver end wire_ff
+        set iterm  [sta::sta_to_db_pin [get_pins $driver]]
+        set inst   [$iterm getInst]
+        set net    [$iterm getNet]
+        set loads  {}
+        set load_iterms {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                lappend load_iterms $load
+            }
+        }
+        if {![llength $loads] || [llength [$net getBTerms]]} continue
+        set models [wire_models $driver $loads]
+        set end_before [get_property [get_pins $end] slack_max]
+        lassign [path_slacks slow max] setup_before tns_before
+        set hold_before [lindex [path_slacks fast min] 0]
+        lassign [$inst getLocation] x y
+        set best {}
+        foreach cell $drive_sizes {
+            set buffer [insert_drive_buffer $cell $driver $loads [lindex $load_iterms 0] $models $x $y]
+            set end_after [get_property [get_pins $end] slack_max]
+            lassign [path_slacks slow max] setup_after tns_after
+            set hold_after [lindex [path_slacks fast min] 0]
+            set result [format "%s %s: endpoint %.4f to %.4f ns, WNS %.4f to %.4f ns, TNS %.4f to %.4f ns, hold %.4f to %.4f ns" \
+                $driver $cell $end_before $end_after $setup_before $setup_after $tns_before $tns_after $hold_before $hold_after]
+            if {$end_after > $end_before + 0.001 && $setup_after >= $setup_before - 1e-4 &&
+                $tns_after >= $tns_before - 1e-4 && $hold_after >= min($hold_before, 0.0) - 1e-4 &&
+                (![llength $best] || $end_after > [lindex $best 1])} {
+                set best [list $cell $end_after $result]
+            }
+            utl::report "ECO timing: drive trial $result"
+            # Each size is tried from the driver's own net
+            set buffer_net [[$buffer findITerm X] getNet]
+            foreach load $load_iterms {
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $buffer_net
+            set_wire_models $driver $loads $models
+        }
+        if {![llength $best]} {
+            utl::report "ECO timing: $driver ([format %.0f $wire_ff] fF) keeps its wire, no buffer gained"
+            continue
+        }
+        lassign $best cell end_after result
+        set buffer [insert_drive_buffer $cell $driver $loads [lindex $load_iterms 0] $models $x $y]
+        lappend drive_buffers [list [$buffer getName] $driver $cell $wire_ff]
+        utl::report "ECO timing: drive buffer [$buffer getName] kept, $result"
+    }
+    report_round drive
 }
 
 # ---------------------------------------------------------------------------
@@ -925,8 +1075,8 @@ if {[info exists ::env(ECO_ADDED)]} {
     }
     utl::report "ECO timing: [dict size $own_cells] cells added by release 1.2's stages read from [llength $::env(ECO_ADDED)] reports"
 }
-# A build that is not a change of a frozen layout (release 2.0) treats
-# every cell as its own.
+# ECO_ALL_OWN=1 treats every cell as its own. No make rule sets it: on
+# release 2.0's first routed build it gained nothing (run E40).
 if {[info exists ::env(ECO_ALL_OWN)] && $::env(ECO_ALL_OWN)} {
     foreach inst [[ord::get_db_block] getInsts] {
         dict set own_cells [$inst getName] 1
@@ -1045,6 +1195,12 @@ if {$flow_release ne "1.0"} {
     puts $file "clock buffers sized [llength $sized_clock]"
     foreach name $sized_clock {
         puts $file "  $name [dict get $start_masters $name] [[[$block findInst $name] getMaster] getName]"
+    }
+}
+if {$flow_release eq "2.0"} {
+    puts $file "drive buffers [llength $drive_buffers]"
+    foreach entry $drive_buffers {
+        puts $file "  [join $entry { }]"
     }
 }
 puts $file "hold inputs [llength $delayed]"
