@@ -54,16 +54,16 @@ acic_rel20,bench_burst_cycles,2094
 acic_rel20,bench_timeslot_cycles,22339
 acic_rel20,bench_traffic_end_ns,440201
 acic_rel20,bench_traffic_start_ns,19885
-acic_rel20,cell_area_um2,914202
+acic_rel20,cell_area_um2,914242
 acic_rel20,core_area_um2,2.61025e+06
 acic_rel20,die_area_um2,2.68609e+06
 acic_rel20,die_aspect,1.50013
 acic_rel20,excepted_endpoints,0
 acic_rel20,exceptions,5
-acic_rel20,hold_slack_ns,0.050996
+acic_rel20,hold_slack_ns,0.050989
 acic_rel20,period_ns,7.3
-acic_rel20,power_mw,32.9331
-acic_rel20,setup_slack_ns,-0.007172
+acic_rel20,power_mw,32.9286
+acic_rel20,setup_slack_ns,0.064562
 acic_rel20,synth_cells,38703
 acic_rel20,timed_endpoints,33418
-acic_rel20,wire_length_um,3.4206e+06
+acic_rel20,wire_length_um,3.42022e+06
