@@ -611,14 +611,22 @@ nearest above it, and then has the buffers above it sized up a step at a
 time. Each change is kept only where every register below the cell stays
 within 0.58 ns of the latest sink (the skew limit less 20 ps), keeps the
 setup margin at its own inputs, and leaves no hold slack under zero or
-at an end without room for a hold delay cell. In release 2.0's build by
-``make signoff`` (R40, run record R32) the first round took out three
-balance cells, above the register file's lane select and the estimator's
-operand registers, and sized up four clock buffers of the estimator's
-product and reference branches, after which every estimator endpoint met
-setup. One path is left 7.2 ps short at the slow corner, from
-``s_axis_tvalid`` to a clock gate's enable: its drivers have no larger
-size in the kit, and the rounds insert no buffers.
+at an end without room for a hold delay cell. A cell on a path under the
+setup margin that has no larger size in the kit and drives over 50 fF of
+wire gets a buffer beside it that takes over the wire, kept on the same
+terms as a size. In release 2.0's builds F14, by ``make signoff`` R40
+(run record R32), and F15, whose timing rounds R42 ran again on F14's
+base ECO (run record R33), the first round took out three balance cells,
+above the register file's lane select and the estimator's operand
+registers, and sized up four clock buffers of the estimator's product
+and reference branches, after which every estimator endpoint met setup.
+F14's rounds had no buffer step and left one path 7.2 ps short at the
+slow corner, from ``s_axis_tvalid`` to a clock gate's enable, through an
+``sg13g2_o21ai_1`` that drove 609 um of wire. In F15 the first round
+buffered that cell and an ``sg13g2_nand2_2`` that drives 254 fF towards
+the stream input's accepting register, and release 2.0 ends with +0.065
+ns of setup at the slow corner (S44); ``make signoff`` R43 signs it off
+under the release bars (S48).
 
 From release 2.0 on, the registers that capture an SRAM's read data are
 fixed where placement left them, within the 50 um of section 7, from the

@@ -214,6 +214,15 @@ area reported by ``report_design_area``, SRAMs included.
    S41   4b860b6   R41, release 1.1, acic_eco.toml      Sign-off      +0.033      0          +0.035      .           0      960,400
    S42   4b860b6   R41, release 1.2, --release          Sign-off      +0.034      0          +0.041      .           0      956,762
    S43   4b860b6   R41, release 2.0, --release          Sign-off      -0.007      -0.007     +0.051      .           0      914,202
+   R42   09e6376   Release 2.0 rounds with drive step   Timing ECO    .           .          .           .           .      .
+   E45   09e6376   Timing rounds with drive step, E43   Timing ECO    +0.0645     0          +0.051      .           .      .
+   S44   09e6376   F15: figures with --record           Sign-off      +0.065      0          +0.051      .           .      914,242
+   T11   09e6376   Clock phase, release 2.0 (F15)       Timing        .           .          .           .           .      .
+   R43   e413ee3   make signoff in R40's folders        Sign-off      .           .          .           .           .      .
+   S45   e413ee3   R43, release 1.0, acic.toml          Sign-off      +0.033      0          +0.035      .           0      959,232
+   S46   e413ee3   R43, release 1.1, acic_eco.toml      Sign-off      +0.033      0          +0.035      .           0      960,400
+   S47   e413ee3   R43, release 1.2, --release          Sign-off      +0.034      0          +0.041      .           0      956,762
+   S48   e413ee3   R43, release 2.0, --release          Sign-off      +0.065      0          +0.051      .           0      914,242
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -409,6 +418,14 @@ folder of their own. R41 is ``make signoff`` at commit 5bbbaed in R40's
 folders, whose checkout was brought to commit 4b860b6 before its sign-off
 runs S40 to S43 began.
 
+R42 to S48 form R33. R42 ran release 2.0's timing rounds (E45), finish
+and views again, with the drive step of commit 09e6376, on F14's base ECO
+database E43 in R40's folders, which gave the final database F15, and
+then release 1.2's timing rounds, finish and views, whose stage reads the
+same script. S44 and T11 ran on F15 in a folder of their own, as S39 and
+T10 on F14. R43 is ``make signoff`` at commit e413ee3 in the same
+folders, and S45 to S48 its sign-off runs.
+
 N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
 model, whose output is ``runs/cfar_false_alarm.txt`` (run record R30). They
 measure the CFAR test's false alarms and have no layout figures.
@@ -448,3 +465,4 @@ measure the CFAR test's false alarms and have no layout figures.
 - R30, CFAR false alarms at the reset multiplier (N1 to N3)
 - R31, Release 2.0's setup miss and the crossings' phase (R34 to T9)
 - R32, ``make signoff`` from a clean checkout (R39 to S43)
+- R33, Release 2.0's drive buffers, and ``make signoff`` again (R42 to S48)

@@ -25,18 +25,17 @@ on the west with its three channels between the pairs, the coefficient
 SRAM on the north edge and the survivor SRAM on the south edge.
 
 Release 2.0 implements release 1.2's function again with a clock tree
-planned for power (specification, section 9.1). Its build by `make
-signoff` (run R40, run record R32) draws 32.93 mW against release 1.2's
-42.40 mW, with +0.051 ns of hold at the fast corner and 914,202 um2 of
-cells, and keeps every burst SRAM capture register within 43.4 um of its
-pin. It misses setup at the slow corner by 7.2 ps on one path, from
-`s_axis_tvalid` to the enable of a clock gate 1.36 mm east of the port,
-whose two weak drivers have no larger size in the kit; the timing rounds
-insert no buffers. The miss and the setup goal stand in
-`signoff/pending`, so release 1.2 stays the signed-off release for the
-chip top. Run records R27 to R29, R31 and R32 give the tree's
-measurement, its trials and the builds, and
-`runs/acic_layout_units_2_0.png` the final layout of R40's build.
+planned for power (specification, section 9.1). Its build F15 (runs R40
+and R42, run records R32 and R33) draws 32.93 mW against release 1.2's
+42.40 mW, with +0.065 ns of setup at the slow corner, +0.051 ns of hold
+at the fast corner and 914,242 um2 of cells, and keeps every burst SRAM
+capture register within 43.4 um of its pin. `make signoff` R43 signs it
+off under the release bars (S48). Its timing rounds put a buffer after a
+cell on a failing path that has no larger size and drives a long wire:
+F14, the build before that step, missed setup by 7.2 ps from
+`s_axis_tvalid` to a clock gate's enable through such a cell. Run records
+R27 to R29 and R31 to R33 give the tree's measurement, its trials and the
+builds, and `runs/acic_layout_units_2_0.png` the final layout of F15.
 
 ## Targets and results
 
@@ -83,21 +82,28 @@ release 1.2 on the kit's, revision 0.1.4.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. Release 1.2 is commit 1711c4c.
+Releases 1.0, 1.1, 1.2 and 2.0 are signed off. Release 1.2 is commit 1711c4c.
 The commits after it change documents, run records, own scripts, views,
 the Makefile and
 release 2.0's flow, whose steps are gated to release 2.0. R40 and R41
 rebuilt releases 1.0 to 1.2 with them from empty build folders, and
 `scripts/release_hashes.sh` found all three equal to the byte to their
-release builds (run record R32). `make
+release builds (run record R32). R42 ran release 1.2's timing rounds,
+finish and views again with the drive step of commit 09e6376, which runs
+in release 2.0 alone, and `scripts/release_hashes.sh` found them equal
+to the byte too (run record R33). `make
 signoff` of R32 at commit 1711c4c found releases 1.0 and 1.1 equal to their
 release build R26 to the byte, wrote release 1.2's frozen exceptions
 from the build and found them equal to the committed ones, and gave
 SIGNOFF PASS on `signoff/acic_rel12.toml` under the release bars (S33:
 31 passed; lock, levels and faults not applicable, since the clone has
 no lock folder beside it, no macro is a hardened block and no fault run
-is listed), with every own check passing. The pending list holds only
-release 2.0's setup miss.
+is listed), with every own check passing. Release 2.0's build F15 is
+signed off under the release bars by `make signoff` R43 at commit
+e413ee3 (S48), with every own check passing (run record R33); the
+integration notes give release 1.2's figures, and release 2.0's stand
+in run records R32 and R33. Nothing is pending: `signoff/pending` is
+gone.
 `doc/release_1_2.rst` gives what was run and what was not, and
 `doc/integration.rst` the figures that the chip top needs, from R32 and
 S33. Sign-off reads the SRAMs as black boxes in DRC and LVS and checks no
@@ -123,11 +129,11 @@ fails stops no other; its release then fails its sign-off on the missing
 files. The run ends with the four verdicts and every own check that
 failed (also in `build/signoff_summary.txt`), and exits with an error
 unless all four give SIGNOFF PASS and every own check passes.
-R41, `make signoff` in the build folders of R40, which started from empty
-ones (run record R32), gave SIGNOFF PASS on releases 1.0, 1.1 and 1.2
-(S40 to S42) and SIGNOFF FAIL on release 2.0 (S43), on its setup miss
-and setup goal alone, which `signoff/pending` lists; every own check of
-the four releases passed. It therefore still exits with an error.
+R43, `make signoff` at commit e413ee3 in the build folders of R40,
+which started from empty ones, and R42, which ran release 2.0's timing
+rounds and release 1.2's timing stage again (run record R33), gave
+SIGNOFF PASS on all four releases (S45 to S48), every own check of the
+four passed, and it exited with status 0.
 `make releases` compares releases 1.0, 1.1 and 1.2 to the
 byte with the files of their release builds, R26 for 1.0 and 1.1 and R32
 for 1.2 (`views/release_1_0.sha256` and the `release.sha256` files of
@@ -153,7 +159,7 @@ equal to the byte (run record R31).
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration, limits and open items |
-| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, of release 1.2 in `views/release_1_2/`, written by `make rel12-views`, and of release 2.0's build R40 in `views/release_2_0/`, written by `make rel20-views`; the byte lists of releases 1.0 to 1.2, which `make releases` checks, and of R40 |
+| `views/` | LEF abstract and Liberty views of release 1.0, written by `make views`, of release 1.1 in `views/release_1_1/`, written by `make eco-views`, of release 1.2 in `views/release_1_2/`, written by `make rel12-views`, and of release 2.0's build F15 in `views/release_2_0/`, written by `make rel20-views`; the byte lists of releases 1.0 to 1.2, which `make releases` checks, and of F15 |
 | `eco/` | Release 1.1's change and release 1.2's second patch, the squares' rebuild globs, and the design descriptions of releases 1.1, 1.2 and 2.0 |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
