@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 =====================================================================
-R42 to S48  Release 2.0's drive buffers, and ``make signoff`` again
+R42 to R44  Release 2.0's drive buffers, and ``make signoff`` again
 =====================================================================
 
 Release 2.0's build F14 (run record R32) missed setup by 7.2 ps at the
@@ -174,14 +174,28 @@ releases 1.0, 1.1 and 1.2 equal to the byte to
 1.2's frozen exceptions from the build equal to
 ``signoff/acic_rel12_frozen.toml``.
 
-6. Not run
+6. R44: release 2.0 from an empty build folder
+===============================================
+
+R44 ran ``make rel20-built`` in a clean clone of commit 53bbbfd, at
+eight threads, from 08:26 to 10:33. Its release 2.0 build folder was
+empty; the folders of releases 1.0 to 1.2, whose final database release
+2.0's floorplan reads, were copies of R43's, and make found them up to
+date. Every stage of release 2.0 ran, from synthesis to the views.
+Synthesis, floorplan, grid, placement, clock stage, global route,
+detailed route, route, both ECO rounds, the three timing rounds and the
+final database equal F15's to the byte, and ``scripts/release_hashes.sh
+check`` found the ten files of ``views/release_2_0/release.sha256``
+equal.
+
+7. Not run
 ==========
 
 - ``make signoff`` from a clean checkout of the commit that carries this
-  record: R43 reused R40's build folders, and R42 ran only release 2.0's
-  timing rounds, finish and views and release 1.2's timing stage, finish
-  and views again.
-- A second build of release 2.0 compared to F15 to the byte.
+  record, in one run from empty folders: R43 reused R40's build folders,
+  R42 ran release 2.0's timing rounds and release 1.2's timing stage
+  again, and R44 built release 2.0 alone from an empty folder beside
+  copies of releases 1.0 to 1.2.
 - The drive step met one kind of path here, a single weak driver before a
   long wire; it tries two buffer sizes at the driver and no split of a
   net's loads.

@@ -223,6 +223,7 @@ area reported by ``report_design_area``, SRAMs included.
    S46   e413ee3   R43, release 1.1, acic_eco.toml      Sign-off      +0.033      0          +0.035      .           0      960,400
    S47   e413ee3   R43, release 1.2, --release          Sign-off      +0.034      0          +0.041      .           0      956,762
    S48   e413ee3   R43, release 2.0, --release          Sign-off      +0.065      0          +0.051      .           0      914,242
+   R44   53bbbfd   Release 2.0 from an empty folder     Views         .           .          .           .           .      .
    ====  ========  ===================================  ============  ==========  =========  ==========  ==========  =====  ==============
 
 P8 to P12 ran the RTL of commit 14d653b with the flow of the commit named
@@ -424,7 +425,10 @@ database E43 in R40's folders, which gave the final database F15, and
 then release 1.2's timing rounds, finish and views, whose stage reads the
 same script. S44 and T11 ran on F15 in a folder of their own, as S39 and
 T10 on F14. R43 is ``make signoff`` at commit e413ee3 in the same
-folders, and S45 to S48 its sign-off runs.
+folders, and S45 to S48 its sign-off runs. R44 is ``make rel20-built``
+in a clean clone of commit 53bbbfd with an empty release 2.0 folder,
+beside copies of R43's folders of releases 1.0 to 1.2; it rebuilt F15 to
+the byte.
 
 N1 to N3 are one call of ``scripts/cfar_false_alarm.py`` on the reference
 model, whose output is ``runs/cfar_false_alarm.txt`` (run record R30). They
@@ -465,4 +469,4 @@ measure the CFAR test's false alarms and have no layout figures.
 - R30, CFAR false alarms at the reset multiplier (N1 to N3)
 - R31, Release 2.0's setup miss and the crossings' phase (R34 to T9)
 - R32, ``make signoff`` from a clean checkout (R39 to S43)
-- R33, Release 2.0's drive buffers, and ``make signoff`` again (R42 to S48)
+- R33, Release 2.0's drive buffers, and ``make signoff`` again (R42 to R44)

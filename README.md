@@ -133,7 +133,9 @@ R43, `make signoff` at commit e413ee3 in the build folders of R40,
 which started from empty ones, and R42, which ran release 2.0's timing
 rounds and release 1.2's timing stage again (run record R33), gave
 SIGNOFF PASS on all four releases (S45 to S48), every own check of the
-four passed, and it exited with status 0.
+four passed, and it exited with status 0. R44 built release 2.0 again
+from an empty folder in a clean clone of commit 53bbbfd and found F15's
+final database, netlist, DEF, scan chains and views equal to the byte.
 `make releases` compares releases 1.0, 1.1 and 1.2 to the
 byte with the files of their release builds, R26 for 1.0 and 1.1 and R32
 for 1.2 (`views/release_1_0.sha256` and the `release.sha256` files of
